@@ -168,7 +168,7 @@ proc scan_stitch {plan limit avoid} {
 }
 
 # One chain, from its input port through the flops to its output port. The
-# output port leaves its tie cell, which is removed when nothing else uses it.
+# output port leaves its old driver, which is removed with whatever fed only it.
 proc scan_connect {flops input output} {
   set block [ord::get_db_block]
 
@@ -194,21 +194,32 @@ proc scan_connect {flops input output} {
   $out_port disconnect
   $out_port connect $net
 
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set loads 0
-    set ties {}
-    foreach iterm [$old_net getITerms] {
-      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
-      } else {
-        incr loads
+  scan_remove_dead $old_net
+}
+
+# Synthesis drives a tied-off output through a tie cell and often a buffer.
+# Left in place, the buffer keeps the port's net name and the netlist then
+# gives the port two drivers, so the whole unloaded cone is removed.
+proc scan_remove_dead {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
       }
+      lappend drivers [$iterm getInst]
     }
-    if {$loads == 0} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
+
+    set next "NULL"
+    foreach inst $drivers {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
       }
-      odb::dbNet_destroy $old_net
+      odb::dbInst_destroy $inst
     }
+    odb::dbNet_destroy $net
+    set net $next
   }
 }

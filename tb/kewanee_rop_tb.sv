@@ -29,6 +29,20 @@ module kewanee_rop_tb;
   localparam int STATUS_LAG       = 4;
   localparam int ERROR_LAG        = 8;
   localparam int TILE_SLOTS       = 8;
+  localparam int CARRY_SPAN       = 65536;
+  localparam int CARRY_LEAD       = 120;
+  localparam int CARRY_READS      = 8;
+
+  // Cycles from a rasterizer pin to the stall counter, allowed to a read
+  // made while the counter moves
+  localparam int STALL_LAG        = 16;
+
+  // Release offsets that put a park insertion, or the arming of a waiting
+  // entry, in the cycle of a drain broadcast of another pixel
+  localparam int NEIGHBOUR_FIRST  = 1;
+  localparam int NEIGHBOUR_LAST   = 5;
+  localparam int ARM_FIRST        = -1;
+  localparam int ARM_LAST         = 2;
 
   // A return this soon after its acceptance can overtake its append in the
   // slice and is then parked whole, so the park count is not exact.
@@ -1783,6 +1797,109 @@ module kewanee_rop_tb;
     wait_quiet();
   endtask
 
+  // Drain broadcast of one pixel against a park insertion on the pixel of
+  // the other bank at the same position. The parked pixel takes one append
+  // more than the drained one in each round, so four rounds meet every slot
+  // alignment. Each round writes a sample of its own, so that a later round
+  // cannot hide a wrong one. Pixels that differ above bit 0 share a bank,
+  // and the retire that parks closes that bank to drains in the one cycle
+  // whose broadcast would meet its insertion, so they are not tried.
+  task automatic case_neighbour_broadcast();
+    shader_policy(1'b0, 1, 1, 1'b1);
+    for (int level = 0; level < 2; level++) begin
+      for (int delay = NEIGHBOUR_FIRST; delay <= NEIGHBOUR_LAST; delay++) begin
+        int base;
+        int drained;
+        int parked;
+        base    = (8'h25 + 8'h3B * (delay - NEIGHBOUR_FIRST + (NEIGHBOUR_LAST - NEIGHBOUR_FIRST + 1) * level)) % QUADS;
+        drained = (base & 8'hFE) | level;
+        parked  = drained ^ 1;
+        for (int round = 0; round < 4; round++) begin
+          int        first;
+          bit [15:0] cov;
+          cov   = 16'h1111 << round;
+          first = next_number();
+          quad(parked, cov);
+          quad(drained, cov, 1'b1);
+          quad(parked, cov, 1'b1);
+          quad(drained, cov, 1'b1);
+          quad(parked, cov, 1'b1);
+          wait_sent();
+          tick(3);
+          release_quad((first + 3) % SEQ_SPACE);
+          tick(4);
+          release_quad((first + 1) % SEQ_SPACE);
+          tick(delay);
+          release_quad((first + 4) % SEQ_SPACE);
+          tick(6);
+          release_quad((first + 2) % SEQ_SPACE);
+          wait_returned();
+        end
+      end
+    end
+    flush();
+    wait_quiet();
+  endtask
+
+  // Drain broadcast of one pixel against the arming of a waiting entry on a
+  // pixel whose address differs in one bit. The waiting entry belongs to an
+  // append queued behind a full list, whose head is then returned. Two of
+  // the older quads cover another sample and return no samples, so the
+  // arming finds one blocker. Rounds and samples are used as above.
+  task automatic case_neighbour_arm();
+    shader_policy(1'b0, 1, 1, 1'b1);
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      for (int level = 0; level < 2; level++) begin
+        for (int delay = ARM_FIRST; delay <= ARM_LAST; delay++) begin
+          int base;
+          int drained;
+          int armed;
+          base    = (8'h31 + 8'h45 * (delay - ARM_FIRST + (ARM_LAST - ARM_FIRST + 1) * level)) % QUADS;
+          drained = level == 0 ? base & ~(1 << bit_index) : base | (1 << bit_index);
+          armed   = drained ^ (1 << bit_index);
+          for (int round = 0; round < 4; round++) begin
+            int        first;
+            bit [15:0] cov;
+            bit [15:0] other;
+            cov   = 16'h1111 << round;
+            other = 16'h1111 << ((round + 1) % 4);
+            first = next_number();
+            quad(drained, cov, 1'b1);
+            quad(drained, cov, 1'b1);
+            quad(armed, cov, 1'b1);
+            quad_mask(armed, other, 16'h0000, 1'b1);
+            quad_mask(armed, other, 16'h0000, 1'b1);
+            quad(armed, cov, 1'b1);
+            quad(armed, cov, 1'b1);
+            wait_sent();
+            tick(3);
+            release_quad((first + 1) % SEQ_SPACE);
+            tick();
+            release_quad((first + 6) % SEQ_SPACE);
+            tick(4);
+            if (delay < 0) begin
+              release_quad((first + 2) % SEQ_SPACE);
+              tick(-delay);
+              release_quad(first);
+            end else begin
+              release_quad(first);
+              tick(delay);
+              release_quad((first + 2) % SEQ_SPACE);
+            end
+            tick(8);
+            release_quad((first + 3) % SEQ_SPACE);
+            release_quad((first + 4) % SEQ_SPACE);
+            tick(6);
+            release_quad((first + 5) % SEQ_SPACE);
+            wait_returned();
+          end
+        end
+      end
+      flush();
+      wait_quiet();
+    end
+  endtask
+
   // Return right behind a queued append, then a stalled quad elsewhere
   task automatic case_return_before_append();
     longint start;
@@ -2008,6 +2125,7 @@ module kewanee_rop_tb;
     flush();
     wait_quiet();
     case_queue_bypass();
+    case_neighbour_arm();
 
     // Append and return meeting on one pixel at every offset
     shader_policy(1'b0, 1, 1, 1'b1);
@@ -2058,6 +2176,7 @@ module kewanee_rop_tb;
     wait_quiet();
     case_arm_broadcast();
     case_insert_broadcast();
+    case_neighbour_broadcast();
 
     // Early return armed by its append while a blocker completes
     for (int offset = 0; offset < 10; offset++) begin
@@ -2394,6 +2513,39 @@ module kewanee_rop_tb;
     wait_quiet();
   endtask
 
+  // Rasterizer held behind a flush for more than 2^16 cycles, and the stall
+  // counter read while its low half wraps
+  task automatic case_counter_carry();
+    logic [31:0] data;
+    longint      start_count;
+    longint      previous;
+    int          blocker;
+    shader_policy(1'b0, 1, 1, 1'b1);
+    blocker = next_number();
+    quad(8'hC3, 16'hFFFF, 1'b1);
+    flush();
+    quad(8'hC4, 16'hFFFF);
+    while (rast_queue.size() != 0) begin
+      tick();
+    end
+    tick(int'(CARRY_SPAN - CARRY_LEAD - count_stall));
+    previous = 0;
+    repeat (CARRY_READS) begin
+      start_count = count_stall;
+      apb_read(REG_RAST_STALL, data);
+      if (longint'(data) < start_count - STALL_LAG || longint'(data) > count_stall || longint'(data) < previous) begin
+        fail($sformatf("PERF_RAST_STALL reads %0d during a stall, expected %0d to %0d",
+                       data, start_count - STALL_LAG, count_stall));
+      end
+      previous = longint'(data);
+    end
+    if (count_stall <= CARRY_SPAN) begin
+      fail($sformatf("stall counter reads ended at %0d, before its low half wrapped", count_stall));
+    end
+    release_quad(blocker);
+    wait_quiet();
+  endtask
+
   // --------------------------------------------------------------------------
   // apb
   // --------------------------------------------------------------------------
@@ -2406,7 +2558,7 @@ module kewanee_rop_tb;
     bit [31:0]   new_color;
     int          blocker;
     logic [11:0] unmapped [8] = '{12'h018, 12'h01C, 12'h034, 12'h038, 12'h040, 12'h3FC, 12'h800, 12'hFFC};
-    watchdog_cycles = 40000;
+    watchdog_cycles = 40000 + CARRY_SPAN;
     start_block(32'h0);
 
     // Reset values
@@ -2566,6 +2718,9 @@ module kewanee_rop_tb;
     wait_quiet();
     empty_tile();
     empty_tile();
+
+    // Stall counter across its carry
+    case_counter_carry();
   endtask
 
   // --------------------------------------------------------------------------

@@ -2,12 +2,6 @@
 # ============================================================================
 # four_state.sh : Icarus run checking control outputs for unknowns
 # ============================================================================
-#
-# Run from anywhere: scripts/four_state.sh [--inject]
-#
-# With --inject the bench drives one unknown rast_valid after reset, and the
-# run must then fail with rast_ready unknown. That is how the check is seen to
-# fail once on a bad input.
 
 set -u
 
@@ -29,6 +23,8 @@ cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220
 [ -f "$root/rtl/rop_pkg.sv" ] || fail "missing rtl/rop_pkg.sv"
 [ -f "$root/tb/four_state_tb.sv" ] || fail "missing tb/four_state_tb.sv"
 
+# With --inject the bench drives one unknown rast_valid after reset, and the
+# run must then fail with rast_ready unknown.
 defines=()
 if [ "${1:-}" = "--inject" ]; then
   defines=(-DFOUR_STATE_INJECT)

@@ -18,6 +18,7 @@ ROP_SLICE_VIEWS := build/rop_slice/abstract
 
 include flow/rop_slice.mk
 include flow/kewanee_rop.mk
+include tb/verify.mk
 
 $(ROP_SLICE_VIEWS)/rop_slice_slow.lib $(ROP_SLICE_VIEWS)/rop_slice_fast.lib: $(ROP_SLICE_VIEWS)/rop_slice.lef ;
 $(KEWANEE_ROP_BUILD)/synth.v: $(KEWANEE_ROP_BUILD)/synth.odb ;
@@ -58,7 +59,7 @@ early-top: $(KEWANEE_ROP_BUILD)/synth.v
 
 # The slice is taken through placement, the top through synthesis. The
 # mutant run and the flow share the machine, so CI runs make -j 3 to take them side by side.
-ci: bench mutants early check-floorplan check-floorplan-bad
+ci: bench coverage mutants early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf build/rop_slice build/kewanee_rop build/signoff build/model

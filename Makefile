@@ -19,6 +19,7 @@ ROP_SLICE_VIEWS := build/rop_slice/abstract
 include flow/rop_slice.mk
 include flow/kewanee_rop.mk
 include tb/verify.mk
+include flow/checks.mk
 
 $(ROP_SLICE_VIEWS)/rop_slice_slow.lib $(ROP_SLICE_VIEWS)/rop_slice_fast.lib: $(ROP_SLICE_VIEWS)/rop_slice.lef ;
 $(KEWANEE_ROP_BUILD)/synth.v: $(KEWANEE_ROP_BUILD)/synth.odb ;
@@ -52,6 +53,39 @@ early-slice: $(ROP_SLICE_BUILD)/place.odb
 
 early-top: $(KEWANEE_ROP_BUILD)/synth.v
 	signoff run signoff/kewanee_rop.toml --early $< -j $(SIGNOFF_CORES) --out build/signoff/early_kewanee_rop
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS and its views, then judged: signoff on the
+# slice before the top, and the project's own scripts. Each step runs to
+# its end whatever the others gave, and the last step prints every verdict
+# and fails unless all of them passed.
+VERDICTS := build/verdicts
+
+.PHONY: signoff views verdict-clean
+
+views: rop_slice-views kewanee_rop-views
+
+verdict-clean:
+	rm -rf $(VERDICTS)
+	mkdir -p $(VERDICTS)
+
+# $(call judged,NAME,COMMAND) runs COMMAND, keeps its log and exit code.
+# The sub-make is named indirectly, so that make -n only lists the steps.
+SUBMAKE = $(MAKE) --no-print-directory
+judged = { $(2); } > $(VERDICTS)/$(1).log 2>&1; echo $$? > $(VERDICTS)/$(1).rc; tail -n 1 $(VERDICTS)/$(1).log
+
+signoff: verdict-clean
+	$(call judged,build-rop_slice,$(SUBMAKE) rop_slice-gds rop_slice-views)
+	$(call judged,signoff-rop_slice,signoff run signoff/rop_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/rop_slice)
+	$(call judged,build-kewanee_rop,$(SUBMAKE) kewanee_rop-gds kewanee_rop-views)
+	$(call judged,signoff-kewanee_rop,signoff run signoff/kewanee_rop.toml -j $(SIGNOFF_CORES) --out build/signoff/kewanee_rop)
+	$(call judged,checks,$(SUBMAKE) checks checks-bad)
+	$(call judged,scan-shift,$(SUBMAKE) scan-shift)
+	$(call judged,four-state,$(SUBMAKE) four-state four-state-bad)
+	scripts/verdicts.sh $(VERDICTS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -595,6 +595,20 @@ the power figures are estimates until the first synthesis and placement, and
 each figure through the macros remains an estimate, because it rests on the
 typical-only macro model.
 
+11.4 RTL freeze
+---------------
+
+The RTL is frozen at commit 5b6cbad, which splits the outstanding-map lookup
+from its clear. The first routed runs of both levels were built from it, and
+none of their reports asked for another RTL change, because the paths that
+remained were repaired by the flow. On this RTL the bench of commit 5c78b80
+catches 26 of 30
+mutants over all modules and 20 of 20 in control logic, and covers 99.75% of
+the lines and 99.67% of the branches of the top (100% of both in the slice), as
+measured by ``make mutants`` and ``make coverage`` on 2026-12-25.
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and is recorded with that reason in its commit.
+
 12 References
 =============
 

@@ -24,6 +24,8 @@ ROP_SLICE_VIEWS    ?= $(KEWANEE_ROP_ROOT)/build/rop_slice/abstract
 ROP_SLICE_LEF      ?= $(ROP_SLICE_VIEWS)/rop_slice.lef
 ROP_SLICE_LIB_SLOW ?= $(ROP_SLICE_VIEWS)/rop_slice_slow.lib
 ROP_SLICE_LIB_FAST ?= $(ROP_SLICE_VIEWS)/rop_slice_fast.lib
+ROP_SLICE_LIB_TYPICAL ?= $(ROP_SLICE_VIEWS)/rop_slice_typical.lib
+ROP_SLICE_GDS      ?= $(KEWANEE_ROP_ROOT)/build/rop_slice/final.gds
 
 KEWANEE_ROP_SDC    := $(KEWANEE_ROP_ROOT)/constraints/kewanee_rop.func.sdc \
                       $(KEWANEE_ROP_ROOT)/constraints/kewanee_rop.shift.sdc
@@ -31,7 +33,7 @@ KEWANEE_ROP_COMMON := $(KEWANEE_ROP_FLOW)/settings.tcl $(KEWANEE_ROP_FLOW)/load.
                       $(KEWANEE_ROP_ROOT)/flow/common/session.tcl $(KEWANEE_ROP_SDC)
 
 export KEWANEE_ROP_ROOT KEWANEE_ROP_BUILD KEWANEE_ROP_RTL
-export ROP_SLICE_LEF ROP_SLICE_LIB_SLOW ROP_SLICE_LIB_FAST
+export ROP_SLICE_LEF ROP_SLICE_LIB_SLOW ROP_SLICE_LIB_FAST ROP_SLICE_LIB_TYPICAL
 
 KEWANEE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(KEWANEE_ROP_FLOW)/config.mk \
@@ -47,6 +49,7 @@ KEWANEE_OPENROAD = cd $(KEWANEE_ROP_ROOT) && openroad -exit -no_init -threads $(
 
 .PHONY: kewanee_rop kewanee_rop-synth kewanee_rop-floorplan kewanee_rop-scan
 .PHONY: kewanee_rop-pdn kewanee_rop-place kewanee_rop-congestion
+.PHONY: kewanee_rop-cts kewanee_rop-route kewanee_rop-final kewanee_rop-gds kewanee_rop-views
 .PHONY: kewanee_rop-check kewanee_rop-check-bad kewanee_rop-clean
 
 kewanee_rop: kewanee_rop-place
@@ -56,6 +59,11 @@ kewanee_rop-floorplan: $(KEWANEE_ROP_BUILD)/floorplan.odb
 kewanee_rop-scan:      $(KEWANEE_ROP_BUILD)/scan.odb
 kewanee_rop-pdn:       $(KEWANEE_ROP_BUILD)/pdn.odb
 kewanee_rop-place:     $(KEWANEE_ROP_BUILD)/place.odb
+kewanee_rop-cts:       $(KEWANEE_ROP_BUILD)/cts.odb
+kewanee_rop-route:     $(KEWANEE_ROP_BUILD)/route.odb
+kewanee_rop-final:     $(KEWANEE_ROP_BUILD)/final.odb
+kewanee_rop-gds:       $(KEWANEE_ROP_BUILD)/final.gds
+kewanee_rop-views:     $(KEWANEE_ROP_BUILD)/views/kewanee_rop.lef
 
 $(KEWANEE_ROP_BUILD)/synth.odb: $(KEWANEE_ROP_RTL) $(KEWANEE_ROP_FLOW)/config.mk \
                                 $(KEWANEE_ROP_ROOT)/flow/common/platform.mk $(KEWANEE_ROP_ROOT)/flow/common/dont_use.mk \
@@ -81,8 +89,65 @@ $(KEWANEE_ROP_BUILD)/pdn.odb: $(KEWANEE_ROP_BUILD)/scan.odb $(KEWANEE_ROP_FLOW)/
 	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/pdn.log $(KEWANEE_ROP_FLOW)/pdn.tcl
 	test -s $@
 
-$(KEWANEE_ROP_BUILD)/place.odb: $(KEWANEE_ROP_BUILD)/pdn.odb $(KEWANEE_ROP_FLOW)/place.tcl $(KEWANEE_ROP_COMMON)
+# Stages from placement on time the slices through their views, so a new
+# slice abstract starts the flow again from placement.
+$(KEWANEE_ROP_BUILD)/place.odb: $(KEWANEE_ROP_BUILD)/pdn.odb $(KEWANEE_ROP_FLOW)/place.tcl $(KEWANEE_ROP_COMMON) \
+                                $(ROP_SLICE_LIB_SLOW) $(ROP_SLICE_LIB_FAST)
 	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/place.log $(KEWANEE_ROP_FLOW)/place.tcl
+	test -s $@
+
+$(KEWANEE_ROP_BUILD)/cts.odb: $(KEWANEE_ROP_BUILD)/place.odb $(KEWANEE_ROP_FLOW)/cts.tcl $(KEWANEE_ROP_COMMON)
+	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/cts.log $(KEWANEE_ROP_FLOW)/cts.tcl
+	test -s $@
+
+# With the default allocator the detailed router grew past 15 GB in its
+# first pass and the kernel stopped it. With jemalloc it peaked at 14.6 GB
+# and gave memory back between passes.
+KEWANEE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
+$(KEWANEE_ROP_BUILD)/route.odb: $(KEWANEE_ROP_BUILD)/cts.odb $(KEWANEE_ROP_FLOW)/route.tcl $(KEWANEE_ROP_COMMON)
+	cd $(KEWANEE_ROP_ROOT) && LD_PRELOAD=$(KEWANEE_ALLOCATOR) openroad -exit -no_init -threads $(KEWANEE_CORES) \
+	  -log $(KEWANEE_ROP_BUILD)/logs/route.log $(KEWANEE_ROP_FLOW)/route.tcl
+	test -s $@
+
+$(KEWANEE_ROP_BUILD)/final.odb: $(KEWANEE_ROP_BUILD)/route.odb $(KEWANEE_ROP_FLOW)/final.tcl $(KEWANEE_ROP_COMMON)
+	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/final.log $(KEWANEE_ROP_FLOW)/final.tcl
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Stream out
+# ----------------------------------------------------------------------------
+
+# The slice GDS holds the register files as empty cells, as the kit ships
+# no layout for them.
+KEWANEE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+KEWANEE_VTS      = L R SL
+KEWANEE_GDS_IN   = $(foreach vt,$(KEWANEE_VTS),$(KEWANEE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(ROP_SLICE_GDS)
+KEWANEE_LEFS     = $(KEWANEE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,$(KEWANEE_VTS),$(KEWANEE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ROP_SLICE_LEF)
+
+$(KEWANEE_ROP_BUILD)/final.gds: $(KEWANEE_ROP_BUILD)/final.odb $(ROP_SLICE_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KEWANEE_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(KEWANEE_ROP_BUILD)/klayout.lyt --lef-files $(KEWANEE_LEFS) --reference-dir $(KEWANEE_ROP_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=kewanee_rop -rd in_def=$(KEWANEE_ROP_BUILD)/final.def \
+	  -rd in_files="$(KEWANEE_GDS_IN)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(KEWANEE_ROP_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(KEWANEE_ROP_BUILD)/logs/gds.log 2>&1
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+$(KEWANEE_ROP_BUILD)/views/kewanee_rop.lef: $(KEWANEE_ROP_BUILD)/final.odb $(KEWANEE_ROP_FLOW)/views.tcl
+	mkdir -p $(KEWANEE_ROP_BUILD)/views
+	for corner in slow typical fast; do \
+	  cd $(KEWANEE_ROP_ROOT) && KEWANEE_CORNER=$$corner openroad -exit -no_init -threads $(KEWANEE_CORES) \
+	    -log $(KEWANEE_ROP_BUILD)/logs/views_$$corner.log $(KEWANEE_ROP_FLOW)/views.tcl || exit 1; \
+	done
+	cp $(KEWANEE_ROP_BUILD)/final.v $(KEWANEE_ROP_BUILD)/views/kewanee_rop.v
+	cp $(KEWANEE_ROP_BUILD)/final_slow.spef $(KEWANEE_ROP_BUILD)/views/kewanee_rop_slow.spef
+	cp $(KEWANEE_ROP_BUILD)/final_fast.spef $(KEWANEE_ROP_BUILD)/views/kewanee_rop_fast.spef
 	test -s $@
 
 # ----------------------------------------------------------------------------

@@ -80,7 +80,7 @@ if {[dict size $boxes] == 4} {
   set spine_lx [lindex [dict get $boxes u_slice0] 2]
   set spine_ux [lindex [dict get $boxes u_slice1] 0]
   set south_uy [lindex [dict get $boxes u_slice0] 1]
-  verdict [expr {abs(($spine_ux - $spine_lx) - $spine_width) <= 1.0}] spine \
+  verdict [expr {$spine_ux - $spine_lx >= $spine_min}] spine \
     [format "%.2f um wide" [expr {$spine_ux - $spine_lx}]]
 }
 

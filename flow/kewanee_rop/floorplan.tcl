@@ -32,10 +32,13 @@ set slice_master [[ord::get_db] findMaster rop_slice]
 set slice_width  [um [$slice_master getWidth]]
 set slice_height [um [$slice_master getHeight]]
 
-set west_x  [snap_up $edge_margin $slice_grid_x]
-set east_x  [snap_up [expr {$west_x + $slice_width + $spine_width}] $slice_grid_x]
 set south_y [snap $south_height $slice_grid_y]
 set north_y [snap [expr {$south_y + $slice_height + $pair_gap}] $slice_grid_y]
+set height  [expr {$north_y + $slice_height + $edge_margin}]
+
+set spine_width [expr {max($spine_min, $die_aspect * $height - 2 * ($slice_width + $edge_margin))}]
+set west_x  [snap_up $edge_margin $slice_grid_x]
+set east_x  [snap_up [expr {$west_x + $slice_width + $spine_width}] $slice_grid_x]
 
 set die_width  [snap_up [expr {$east_x + $slice_width + $edge_margin}] $slice_grid_x]
 set die_height [snap_up [expr {$north_y + $slice_height + $edge_margin}] $slice_grid_y]
@@ -46,7 +49,8 @@ initialize_floorplan -site asap7sc7p5t \
                    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "die %.3f x %.3f um, slice %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
+puts [format "die %.3f x %.3f um (%.2f:1), slice %.3f x %.3f um, spine %.3f um" $die_width $die_height \
+  [expr {$die_width / $die_height}] $slice_width $slice_height [expr {$east_x - $west_x - $slice_width}]]
 
 # ----------------------------------------------------------------------------
 # Slices

@@ -72,7 +72,7 @@ puts "fan-out registers and inverters moved level with their pins: $moved"
 # loads on one buffer. The case analysis is lifted while the tree is built.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # The placer stops near 25% overflow in the narrow strips, so a few cells

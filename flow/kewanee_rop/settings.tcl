@@ -6,7 +6,10 @@
 # Floorplan (um)
 # ----------------------------------------------------------------------------
 
-set spine_width   20.0
+# The spine takes whatever width brings the die to its aspect ratio, and
+# never less than the minimum.
+set die_aspect    1.38
+set spine_min     20.0
 set south_height  12.0
 set pair_gap       6.0
 set edge_margin    3.0
@@ -58,10 +61,35 @@ set bump_points      3
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density    0.55
+# The strips fill only about a third of their rows. At 0.55 the quick
+# placement of the scan stage diverged around the small guide regions.
+set place_density    0.35
 set reweight_overflow {79 64 49 29}
 set legalize_displacement {1500 300}
 set setup_margin     0.0
+set slew_margin      20
+set cap_margin       20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin       10
+
+# Each delay buffer in front of the register tree adds about 25 to 40 ps at
+# the slow corner.
+set register_delay_cell  BUFx4_ASAP7_75t_L
+set register_delay_step  30.0
+set register_delay_limit 4
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_congestion_iterations 30
+set route_end_iteration         64
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -71,3 +99,13 @@ set spine_first_chain 48
 set spine_apb_chain   55
 set scan_chain_limit  500
 set scan_last_avoid   {{stage1} {chain\\?\[0\\?\]}}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# The filler next to a cell must match its threshold voltage implant.
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -8,7 +8,7 @@ export FLOW_HOME
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci bench mutants early early-slice early-top four-state model picture clean
+.PHONY: all ci bench mutants early early-slice early-top four-state model picture picture-top clean
 .DEFAULT_GOAL := ci
 
 all: rop_slice-place kewanee_rop-place
@@ -102,8 +102,16 @@ clean:
 # Layout picture
 # ----------------------------------------------------------------------------
 
-# doc/img/rop_slice_place.png is written by this target.
+# doc/img/rop_slice_place.png and doc/img/kewanee_rop_final.png are written
+# by these targets.
 picture: $(ROP_SLICE_BUILD)/place.odb
 	printf '%s\n' 'read_db $<' 'write_def $(ROP_SLICE_BUILD)/place.def' > $(ROP_SLICE_BUILD)/picture.tcl
 	openroad -no_init -exit $(ROP_SLICE_BUILD)/picture.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=$(ROP_SLICE_BUILD)/place.def -rd png=doc/img/rop_slice_place.png
+
+# The picture is drawn from the DEF that the top's final stage writes, which
+# is not rebuilt here.
+picture-top:
+	test -s $(KEWANEE_ROP_BUILD)/final.def
+	klayout -zz -r scripts/layout_picture.py -rd def=$(KEWANEE_ROP_BUILD)/final.def -rd png=doc/img/kewanee_rop_final.png \
+	  -rd lefs="$(ROP_SLICE_LEF)" -rd size=900x660

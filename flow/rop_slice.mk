@@ -12,7 +12,8 @@ ROP_SLICE_OPENROAD  = ROP_BUILD=$(ROP_SLICE_BUILD) openroad -threads 4 -no_init 
 ROP_SLICE_SESSION   = flow/common/session.tcl flow/rop_slice/settings.tcl constraints/rop_slice.func.sdc
 
 .PHONY: rop_slice-synth rop_slice-floorplan rop_slice-scan rop_slice-pdn rop_slice-place \
-        rop_slice-cts rop_slice-abstract check-floorplan check-floorplan-bad
+        rop_slice-cts rop_slice-grt rop_slice-route rop_slice-eco rop_slice-final rop_slice-gds rop_slice-views \
+        rop_slice-abstract check-floorplan check-floorplan-bad
 
 rop_slice-synth:     $(ROP_SLICE_BUILD)/synth.odb
 rop_slice-floorplan: $(ROP_SLICE_BUILD)/floorplan.odb
@@ -20,6 +21,12 @@ rop_slice-scan:      $(ROP_SLICE_BUILD)/scan.odb
 rop_slice-pdn:       $(ROP_SLICE_BUILD)/pdn.odb
 rop_slice-place:     $(ROP_SLICE_BUILD)/place.odb
 rop_slice-cts:       $(ROP_SLICE_BUILD)/cts.odb
+rop_slice-grt:       $(ROP_SLICE_BUILD)/grt.odb
+rop_slice-route:     $(ROP_SLICE_BUILD)/route.odb
+rop_slice-eco:       $(ROP_SLICE_BUILD)/eco.odb
+rop_slice-final:     $(ROP_SLICE_BUILD)/final.odb
+rop_slice-gds:       $(ROP_SLICE_BUILD)/final.gds
+rop_slice-views:     $(ROP_SLICE_BUILD)/views/rop_slice.lef
 rop_slice-abstract:  $(ROP_SLICE_BUILD)/abstract/rop_slice.lef
 
 # ----------------------------------------------------------------------------
@@ -53,21 +60,80 @@ $(ROP_SLICE_BUILD)/pdn.odb: $(ROP_SLICE_BUILD)/scan.odb flow/rop_slice/pdn.tcl
 $(ROP_SLICE_BUILD)/place.odb: $(ROP_SLICE_BUILD)/pdn.odb flow/rop_slice/place.tcl
 	$(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/place.log flow/rop_slice/place.tcl
 
-$(ROP_SLICE_BUILD)/cts.odb: $(ROP_SLICE_BUILD)/place.odb flow/rop_slice/cts.tcl
+$(ROP_SLICE_BUILD)/cts.odb: $(ROP_SLICE_BUILD)/place.odb flow/rop_slice/cts.tcl flow/common/clock_groups.tcl
 	$(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/cts.log flow/rop_slice/cts.tcl
+
+$(ROP_SLICE_BUILD)/grt.odb: $(ROP_SLICE_BUILD)/cts.odb flow/rop_slice/grt.tcl
+	$(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/grt.log flow/rop_slice/grt.tcl
+
+# Detailed routing takes eight threads, pinned so that it repeats exactly,
+# and runs with jemalloc, which holds its memory near 11 GB instead of 15.
+ROP_SLICE_ROUTE = ROP_BUILD=$(ROP_SLICE_BUILD) LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) \
+                  openroad -threads 8 -no_init -exit
+
+$(ROP_SLICE_BUILD)/route.odb: $(ROP_SLICE_BUILD)/grt.odb flow/rop_slice/route.tcl
+	$(ROP_SLICE_ROUTE) -log $(ROP_SLICE_BUILD)/route.log flow/rop_slice/route.tcl
+
+$(ROP_SLICE_BUILD)/route.spef: $(ROP_SLICE_BUILD)/route.odb flow/rop_slice/extract.tcl
+	ROP_EXTRACT_SOURCE=route $(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/extract_route.log flow/rop_slice/extract.tcl
+
+# Timing left over after routing is repaired on the routed database against
+# its extracted parasitics, by threshold voltage alone, so no wire moves.
+$(ROP_SLICE_BUILD)/eco.odb: $(ROP_SLICE_BUILD)/route.odb $(ROP_SLICE_BUILD)/route.spef flow/rop_slice/eco.tcl
+	$(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/eco.log flow/rop_slice/eco.tcl
+
+ROP_SLICE_FINAL_SOURCE ?= eco
+
+$(ROP_SLICE_BUILD)/final.odb: $(ROP_SLICE_BUILD)/$(ROP_SLICE_FINAL_SOURCE).odb flow/rop_slice/final.tcl
+	ROP_FINAL_SOURCE=$(ROP_SLICE_FINAL_SOURCE) \
+	  $(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/final.log flow/rop_slice/final.tcl
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The layer file names its LEFs relative to the DEF's folder, so it is
+# generated there. The register files have no layout in the kit and stay
+# empty cells.
+ROP_SLICE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+ROP_SLICE_CELL_GDS = $(foreach vt,L R SL,$(ROP_SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ROP_SLICE_LEFS     = $(ROP_SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                     $(foreach vt,L R SL,$(ROP_SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                     $(ROP_SLICE_PLATFORM)/lef/fakeregfile_128x64.lef $(ROP_SLICE_PLATFORM)/lef/fakeregfile_64x64.lef
+
+$(ROP_SLICE_BUILD)/final.gds: $(ROP_SLICE_BUILD)/final.odb
+	$(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(ROP_SLICE_PLATFORM)/KLayout/asap7.lyt --output $(ROP_SLICE_BUILD)/klayout.lyt \
+	  --lef-files $(ROP_SLICE_LEFS) --reference-dir $(ROP_SLICE_BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=rop_slice \
+	  -rd in_def=$(ROP_SLICE_BUILD)/final.def -rd in_files="$(ROP_SLICE_CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(ROP_SLICE_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ROP_SLICE_BUILD)/gds.log 2>&1 || { cat $(ROP_SLICE_BUILD)/gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
-# Each corner is written in a session of its own.
-ROP_SLICE_ABSTRACT_SOURCE ?= place
+# Each corner is written in a session of its own. The abstract lets the top
+# start from the clock tree, and the views are the hand-off of the routed
+# slice.
+ROP_SLICE_ABSTRACT_SOURCE ?= cts
 
 $(ROP_SLICE_BUILD)/abstract/rop_slice.lef: $(ROP_SLICE_BUILD)/$(ROP_SLICE_ABSTRACT_SOURCE).odb flow/rop_slice/abstract.tcl
 	for corner in slow typical fast; do \
 	  ROP_CORNER=$$corner ROP_TIMING_VIEW=1 ROP_ABSTRACT_SOURCE=$(ROP_SLICE_ABSTRACT_SOURCE) \
+	  ROP_VIEW_DIR=$(ROP_SLICE_BUILD)/abstract \
 	    $(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/abstract_$$corner.log flow/rop_slice/abstract.tcl || exit 1; \
 	done
+
+$(ROP_SLICE_BUILD)/views/rop_slice.lef: $(ROP_SLICE_BUILD)/final.odb flow/rop_slice/abstract.tcl
+	for corner in slow typical fast; do \
+	  ROP_CORNER=$$corner ROP_TIMING_VIEW=1 ROP_ABSTRACT_SOURCE=final ROP_VIEW_DIR=$(ROP_SLICE_BUILD)/views \
+	    $(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/views_$$corner.log flow/rop_slice/abstract.tcl || exit 1; \
+	done
+	cp $(ROP_SLICE_BUILD)/final_slow.spef $(ROP_SLICE_BUILD)/views/rop_slice_slow.spef
+	cp $(ROP_SLICE_BUILD)/final_fast.spef $(ROP_SLICE_BUILD)/views/rop_slice_fast.spef
+	cp constraints/rop_slice.func.sdc $(ROP_SLICE_BUILD)/views/rop_slice.sdc
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -21,12 +21,19 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 4    22:02       cts       -2.07     -2.98     9.90      --        --     --
 5    23:05       place     -4.56     -23.08    17.48     231       --     7,388
 6    23:05       place     -3.73     -7.06     17.42     0         --     7,392
+7    23:05       cts       -0.05     -0.05     9.86      --        --     7,526
+8    23:05       grt       -15.77    -769.88   6.80      0         --     7,536
+9    23:05       route     -33.40    -6,332    3.31      0         0      7,536
+10   23:05       eco       9.81      0.00      7.52      0         0      7,535
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
-All runs were made on 2026-12-24. Run 4 repaired hold at the fast corner as
-well, and its hold figure is the worse of both corners. DRC is not counted
-before detailed routing. Each run has a record of its own in this folder
-(``slice_NN_*.rst``).
+Runs 1 to 6 were made on 2026-12-24, and later runs on 2026-12-25. From
+run 4 on, hold is repaired at the fast corner as well, and the hold figure
+is the worse of both corners. From run 8 on, the overflow is read from the
+global route stage itself. DRC is not counted before detailed routing. From
+run 9 on, timing is read against extracted parasitics, and DRC is the
+detailed router's count of violations. Each run has a record of its own in
+this folder (``slice_NN_*.rst``), and runs 9 and 10 share one.
 
 2. Top level
 ------------
@@ -42,10 +49,22 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 1    22:18       place     -14,151   --        --        --        --     --
 2    22:18       place     -150.20   -42,348   4.36      --        --     61,292
 3    22:18       place     -158.51   -45,741   4.42      --        --     61,284
+4    2d1c3c1     place     +2.86     0         4.91      0         --     56,330
+5    55b8406     route     +0.38     0         3.78      0         0      56,646
+6    55b8406     route     -18.53    -21.11    5.33      0         0      56,661
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
-All runs were made on 2026-12-24 and hold is read at the fast corner. Run 1
-used the first slice abstract as given, runs 2 and 3 a copy of it without
-the clock tree path of the slice clock pin. No global route has finished on
-the top yet. The records are ``top_01_first_placement.rst`` (runs 1 and 2)
-and ``top_02_fanout_registers.rst`` (run 3).
+Runs 1 to 3 were made on 2026-12-24, runs 4 to 6 on 2026-12-25. Hold is
+read at the fast corner for runs 1 to 3 and over both corners from run 4
+on. Run 1 used the first slice abstract as given, runs 2 to 4 a copy of a
+placed-slice abstract without the clock tree path of the slice clock pin,
+and runs 5 and 6 abstracts written from the slice clock tree, run 6 from
+the production slice. From run 4 on the RTL is that of the named commit,
+and the spine is 74.3 um wide. Run 4's overflow is that of the trial
+global route. Runs 5 and 6 give the flow's own timing on extracted
+parasitics after fill, and their DRC count is the detailed router's. The
+records are ``top_01_first_placement.rst`` (runs 1 and 2),
+``top_02_fanout_registers.rst`` (run 3), ``top_03_wide_spine.rst`` (run
+4), ``top_04_south_escape.rst`` (the global route of runs 2 and 4),
+``top_05_slice_tree_view.rst`` (run 5) and ``top_06_production.rst`` (run
+6).

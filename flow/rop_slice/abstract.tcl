@@ -8,20 +8,39 @@ source flow/rop_slice/settings.tcl
 set build_dir [expr {[info exists ::env(ROP_BUILD)] ? $::env(ROP_BUILD) : "build/rop_slice"}]
 set corner    $::env(ROP_CORNER)
 set source    $::env(ROP_ABSTRACT_SOURCE)
+set view_dir  $::env(ROP_VIEW_DIR)
 
 # One corner per session, because with several loaded every view takes the
 # slow clock-to-output. The SDC leaves clk undriven under ROP_TIMING_VIEW.
 load_corners $corner
 read_db $build_dir/$source.odb
-read_sdc constraints/rop_slice.func.sdc
 load_wire_model $signal_layers
 
-estimate_parasitics -placement
+# The clock is propagated once the tree exists, so that every arc of the view
+# carries the insertion delay of the slice.
+set ::clock_tree_built [expr {$source ne "place"}]
+read_sdc constraints/rop_slice.func.sdc
 
-file mkdir $build_dir/abstract
-write_timing_model -scene $corner -library_name rop_slice_$corner $build_dir/abstract/rop_slice_$corner.lib
+# The top times both modes against this view, so the scan enable is left
+# free and its arcs stay in the model.
+unset_case_analysis [get_ports scan_en]
+
+# A routed source has extracted parasitics. The kit has one set of
+# extraction rules, so the typical view takes the slow SPEF.
+set spef $build_dir/${source}_$corner.spef
+if {$corner eq "typical"} {
+  set spef $build_dir/${source}_slow.spef
+}
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+file mkdir $view_dir
+write_timing_model -scene $corner -library_name rop_slice_$corner $view_dir/rop_slice_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/abstract/rop_slice.lef
-  write_verilog $build_dir/abstract/rop_slice.v
+  write_abstract_lef -bloat_occupied_layers $view_dir/rop_slice.lef
+  write_verilog $view_dir/rop_slice.v
 }

@@ -41,11 +41,30 @@ set pin_groups        {app_ ret_ rsv_ px_ cfg_ sts_ scan_}
 set pin_centre        {clk clk_en rst_n}
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The wrapper's ICGx1 RVT adds 72 ps at the root, so the flow puts the
+# strongest LVT gate of the kit in its place.
+set root_gate_master  ICGx5_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers     {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_leaf_buffer BUFx12_ASAP7_75t_L
+set clock_leaf_sinks  30
+set clock_leaf_span   60
+set hold_margin       10
+set setup_margin      10
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set signal_layers     {M2 M5}
 set grid_top_layer    M5
+
+# Rows take the implant of the cells beside them, so every threshold voltage
+# needs fillers of its own.
+set filler_cells      [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,147 @@
+# ============================================================================
+# eco.tcl : threshold voltage repair on the routed slice
+# ============================================================================
+
+source flow/common/session.tcl
+source flow/common/clock_groups.tcl
+source flow/rop_slice/settings.tcl
+
+set build_dir [expr {[info exists ::env(ROP_BUILD)] ? $::env(ROP_BUILD) : "build/rop_slice"}]
+
+load_corners {slow fast}
+read_db $build_dir/route.odb
+load_wire_model $signal_layers
+
+set ::clock_tree_built 1
+read_sdc constraints/rop_slice.func.sdc
+set_propagated_clock [all_clocks]
+
+# Shift paths need hold repair in the flow, so the scan enable is left free
+# here. Its setup is given ten cycles because it only changes in shift mode.
+unset_case_analysis [get_ports scan_en]
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold  9  -from [get_ports scan_en]
+
+set_dont_use $flow_dont_use
+
+# The kit has one set of extraction rules, so both corners read the same
+# parasitics.
+read_spef -corner slow $build_dir/route.spef
+read_spef -corner fast $build_dir/route.spef
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Only threshold voltages are swapped, by script, because repair_timing
+# with the VT swap move alone stops on a segmentation fault. The flavours
+# of a cell share their outline and pins, so the routed wires stay as they
+# are and only the GDS is streamed again.
+proc swap_to_slvt {pins} {
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach pin $pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} continue
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF|ICG)} $name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
+    set faster [[ord::get_db] findMaster ${stem}SL]
+    if {$faster eq "NULL"} continue
+    $inst swapMaster $faster
+    incr swapped
+  }
+  return $swapped
+}
+
+# Paths are repaired to a margin, because sign-off extracts the layout
+# afresh.
+for {set round 1} {$round <= 20} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin]
+  if {![llength $paths]} break
+  set swapped [swap_to_slvt [concat {*}[lmap path_end $paths {[$path_end path] pins}]]]
+  puts [format "round %d: %d endpoints inside the margin, %d cells swapped to SLVT, WNS %.2f ps" \
+    $round [llength $paths] $swapped [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {!$swapped} break
+}
+
+# Slew misses sit on long nets, so their drivers go to SLVT as well.
+for {set round 1} {$round <= 3} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+      lappend drivers {*}[get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    }
+  }
+  if {![llength $drivers]} break
+  puts [format "slew round %d: %d drivers, %d swapped to SLVT" $round [llength $drivers] [swap_to_slvt $drivers]]
+}
+
+# ----------------------------------------------------------------------------
+# Dead tie-offs
+# ----------------------------------------------------------------------------
+
+# The RTL ties scan_out low, and a buffered tie cell survived the scan stage
+# on a net that carries the port's name without its pin. The netlist then
+# gives each scan output two drivers, so every cone that drives nothing is
+# removed and its row space filled again.
+proc unloaded {net} {
+  if {[llength [$net getBTerms]] || ![llength [$net getITerms]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set block   [ord::get_db_block]
+set queue   [lmap net [$block getNets] {expr {[$net getSigType] eq "SIGNAL" && [unloaded $net] ? $net : [continue]}}]
+set removed 0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {![unloaded $net]} continue
+  set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  set live 0
+  foreach inst $drivers {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|ICG)} [$master getName]]} {
+      set live 1
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        set live 1
+      }
+    }
+  }
+  if {$live} continue
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  odb::dbNet_destroy $net
+}
+puts "removed $removed cells that drive nothing"
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+write_db $build_dir/eco.odb

@@ -1,0 +1,59 @@
+# ============================================================================
+# grt.tcl : global route and repair of the slice
+# ============================================================================
+
+source flow/common/session.tcl
+source flow/rop_slice/settings.tcl
+
+set build_dir [expr {[info exists ::env(ROP_BUILD)] ? $::env(ROP_BUILD) : "build/rop_slice"}]
+
+load_corners {slow fast}
+read_db $build_dir/cts.odb
+load_wire_model $signal_layers
+
+set ::clock_tree_built 1
+read_sdc constraints/rop_slice.func.sdc
+set_propagated_clock [all_clocks]
+
+# Shift paths need hold repair in the flow, so the scan enable is left free
+# here. Its setup is given ten cycles because it only changes in shift mode.
+unset_case_analysis [get_ports scan_en]
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold  9  -from [get_ports scan_en]
+
+set_dont_use $flow_dont_use
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair against global routes
+# ----------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_timing.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $build_dir/grt.odb
+

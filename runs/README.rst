@@ -25,6 +25,7 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 8    23:05       grt       -15.77    -769.88   6.80      0         --     7,536
 9    23:05       route     -33.40    -6,332    3.31      0         0      7,536
 10   23:05       eco       9.81      0.00      7.52      0         0      7,535
+11   ac381a4     grt       -5.13     -66.78    10.03     0         --     --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 6 were made on 2026-12-24, and later runs on 2026-12-25. From
@@ -34,6 +35,10 @@ global route stage itself. DRC is not counted before detailed routing. From
 run 9 on, timing is read against extracted parasitics, and DRC is the
 detailed router's count of violations. Each run has a record of its own in
 this folder (``slice_NN_*.rst``), and runs 9 and 10 share one.
+Runs 7 to 10 continue the placement of run 6, which was made before the
+scan stitch removed the dead drivers of the scan outputs, so the flow as
+committed rebuilds run 11 rather than run 10. Run 11 stopped in detailed
+routing (``slice_11_scan_fix_chain.rst``).
 
 2. Top level
 ------------

@@ -10,49 +10,56 @@ at 1.0 GHz as the top `kewanee_rop`, a soft spine and four mirrored copies of
 the hardened partition `rop_slice`, each slice holding eight register-file
 macros (32 in all).
 
-![Placed rop_slice, slice run 6](doc/img/rop_slice_place.png)
+![Routed kewanee_rop, top run 6](doc/img/kewanee_rop_final.png)
 
-The picture shows the placed slice of slice run 6 (`make picture`): the four
-macro columns on the west (sample-store bank 1, sample-store bank 0, park
-buffer, order list) and the order control beside its pins on the east edge.
+The picture shows the routed top of top run 6 (`make picture-top`): the four
+slices drawn as their abstracts, the 74.3 um spine strip between the pairs
+and the south strip along the bottom edge. The placed slice of slice run 6
+is in `doc/img/rop_slice_place.png` (`make picture`).
 
-**Status: not signed off.** Both levels are placed. Neither level has been
-routed, and `signoff` has so far been run with `--only` and `--early` alone.
+**Status: not signed off.** Both levels are routed to a final database with
+no detailed-routing violation, and the slice has a GDS and its hand-off
+views. No whole `signoff` run has passed at either level, and the open items
+below are in `signoff/pending`. The RTL is frozen at commit 5b6cbad
+(specification, section 11.4).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure, with the run and commit it came from. Timing before the clock tree is
-read with an ideal clock and estimated parasitics, and rests on the
-typical-only register-file model, so it is an estimate.
+figure, with the run and commit it came from. Every timing figure rests on
+the typical-only register-file model, so it is an estimate. Runs are
+recorded in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Testbench on RTL | 12 runs pass | 12 of 12 pass | `make bench`, commit ac381a4 |
-| Peak throughput | at least 16 samples per cycle | 16.00 | workload run, commit ac381a4 |
-| Flush of a 32x32 tile | at most 256 cycles | 256 | workload run, commit ac381a4 |
-| Back-to-back tiles | about 8 samples per cycle (finding R12) | 7.83 | workload run, commit a7e277e |
-| Mutants caught, all modules | at least 26 of 30 | 24 of 30 (open) | `make mutants`, bench of commit a7e277e |
-| Mutants caught, control logic | at least 14 of 20 | 19 of 20 | `make mutants`, bench of commit a7e277e |
-| Line and branch coverage | 90% | not run | |
+| Testbench on RTL | 12 runs pass | 12 of 12 pass | `make bench`, commit 5c78b80 |
+| Peak throughput | at least 16 samples per cycle | 16.00 | workload run, commit 5c78b80 |
+| Flush of a 32x32 tile | at most 256 cycles | 256 | workload run, commit 5c78b80 |
+| Back-to-back tiles | about 8 samples per cycle (finding R12) | 7.83 | workload run, commit 5c78b80 |
+| Mutants caught, all modules | at least 26 of 30 | 26 of 30 | `make mutants`, commit 5c78b80 |
+| Mutants caught, control logic | at least 14 of 20 | 20 of 20 | `make mutants`, commit 5c78b80 |
+| Line and branch coverage | 90% | top 99.75% and 99.67%, slice 100% and 100% | `make coverage`, commit 5c78b80 |
 | Ordering protocol models | no error | pass, every broken variant fails | `make model`, commit 2b08143 |
-| Slice cells | about 24,000 (estimate) | 33,534 without buffers and ties, 38,851 in all, `PARK_DEPTH` = 32 | slice run 6 |
-| Spine cells | about 15,000 (estimate) | 13,305 without buffers and ties | top run 1 |
-| Slice setup, slow corner, placed | WNS no worse than about -50 ps | -3.73 ps (ideal clock) | slice run 6 |
-| Slice setup and hold after a trial tree | not negative | -2.07 ps, hold +9.90 ps | slice run 4 |
-| Top setup, slow corner, placed | WNS no worse than about -50 ps | -158.5 ps before commit 5b6cbad (open) | top run 3 |
-| Slice global route overflow | none | 0 | slice run 6 |
-| SLVT share | at most 32% of cells | 2.9% (slice), 5.3% (top) | slice run 6, top run 3 |
-| Scan chains | at most 500 flops | 412 (slice), 461 (spine) | slice run 6, top run 1 |
-| Starting utilization | 54% | 54% (floorplan check) | slice run 6 |
-| Channel between slices | at most 10 um | 7.06 um | top run 1 |
-| Insertion delay, skew | at most 600 ps, at most 100 ps | slice alone 330 ps mean, 208 ps skew (open) | slice run 4 |
-| Static IR drop | 0.5% slice, 2.5% top | not run | |
-| Sign-off, both levels | SIGNOFF PASS | not run | |
-
-Slice and top runs are recorded in `runs/`. Slice run 6 was built from the RTL
-of commit ac381a4 and top runs 1 to 3 from the RTL of 22:18 on 2026-12-24,
-before the APB changes of commit 937d68d.
+| Slice cells | about 24,000 (estimate) | 33,534 without buffers and ties at synthesis, 39,483 routed, `PARK_DEPTH` = 32 | slice runs 6 and 10 |
+| Spine cells | about 15,000 (estimate) | 15,983 placed | top run 5 |
+| Slice setup and hold, extracted | not negative | +9.81 ps, +7.52 ps | slice run 10 (placement before the scan fix) |
+| Slice setup, committed flow | not negative | -5.13 ps at global route, not routed | slice run 11 |
+| Top setup and hold, extracted | not negative | -18.53 ps (2 endpoints), +5.33 ps | top run 6 |
+| Flat timing, both levels | not negative | setup -6.66 ps, hold +3.78 ps (estimate) | `make checks`, top run 5 with the slice of run 8 |
+| Slice budgets in four contexts | within budget | 1,108 of 1,108 ports (estimate) | `make checks`, as above |
+| Detailed-routing violations | none | 0 (slice), 0 (top) | slice run 10, top run 6 |
+| Global route overflow | none | 0 (slice), 0 (top) | slice run 11, top run 6 |
+| Insertion delay, slow corner | at most 600 ps | 492 ps | top run 6, slice sinks from the slice view |
+| Skew over all sinks | at most 100 ps | 69.9 ps slow, 61.6 ps fast | top run 6 |
+| SLVT share | at most 32% of cells | 8.3% (slice), 3.7% (whole block, estimate) | slice run 10, `make checks` on top run 5 and slice run 8 |
+| Scan chains | at most 500 flops | 412 (slice), 489 (spine) | slice run 11, top run 5 |
+| Scan shift through every chain | every chain passes | 12 slice chains pass on a placed netlist once its dead scan-output drivers are removed from a copy, 56 top chains pass on the placed top | scripts/scan_shift.sh on slice run 6 and top run 5 |
+| Starting utilization | 54% | 53.86% | `make checks` on slice run 7 |
+| Channel between slices | at most 10 um | 6.50 um | top run 6 |
+| Die aspect | about 1.4:1 | 1.37:1 (329.2 x 239.8 um) | top run 6 |
+| Write latency, shader pin to sample store | at most 10 cycles | 6 cycles, every slice and bank | `make check-latency`, RTL |
+| Static IR drop | 0.5% slice, 2.5% top | not run to the end | |
+| Sign-off, both levels | SIGNOFF PASS | not reached | |
 
 The slice is above its cell estimate with its sizing parameter at the bottom of
 its range (`PARK_DEPTH` = 32, down from the planned 64). The order state of 256
@@ -61,48 +68,62 @@ was cut or padded to move the count.
 
 ## Open items
 
-- Top-level setup missed by 158 ps in the outstanding map (a 1,024-to-1 lookup
-  feeding the clear of every entry). Commit 5b6cbad splits the lookup from the
-  clear; a quick placed synthesis of the spine alone then met timing, but the
-  top has not been placed again, so the top figure above is still the old one.
-- The slice abstract used by the top must be written after the slice clock
-  tree. Written from the placed slice, its clock pin carries the unbuilt clock
-  net's delay (about 15 ns), and top runs 2 and 3 used a hand-edited copy.
-- The slice clock tree clocks the register files about 200 ps before the flops;
-  their clock pins must join the register tree.
-- Six mutants survive over all modules (`signoff/pending`). Four change only
-  the slice clock enable, the bank order of drains or an overflow flag that
-  legal inputs cannot reach; a counter carry and a broadcast compare bit still
-  want a test.
-- Clock tree of the top, routing, GDS, the hand-off views, flat timing, the
-  budget comparison, the scan shift simulation and full sign-off have not run.
+- The routed slice (slice run 10) continues a placement made before the scan
+  stitch removed the dead scan-output drivers, and its ECO removes them on the
+  routed database instead. The committed flow rebuilds slice run 11, whose
+  detailed route was stopped, so the routed slice figures cannot yet be
+  rebuilt from a clean checkout.
+- The slice's detailed route takes about 30 minutes a pass at four threads.
+  The router lingers on end-of-line and spacing errors on M2 and M3, which
+  global routing fills to 54% and 57% while M5 stays near 19%.
+- Top run 6 misses setup by 18.5 ps on two endpoints (from the shader capture
+  column to two port copies) and slew on 26 pins after extraction. A
+  post-route repair stage at the top has not been written.
+- The spine strip is 74.3 um wide because the die aspect sets it. The
+  spine's cells fill only about 13% of the strips. A wider and lower slice
+  outline would give the aspect with a narrower spine.
+- `signoff` has not finished a whole run at either level. Its checks of the
+  top's power, IR drop, DRC and LVS need the slice GDS, which exists only from
+  slice run 10. Flat timing, the budget comparison and the scan shift
+  simulation have not run on both final databases together.
+- In shift mode OpenSTA passes no clock through an ICG whose test enable is
+  held at 1, so the flow's own shift-mode timing leaves the slice registers
+  untimed. The flat check holds the scan flops' enables instead.
+- Four mutants survive, each invisible at the ports: the unreachable slice
+  error flag, the slice clock enable and the gate's test enable forced on
+  (power only), and the drain bank preference, whose order the specification
+  leaves free.
 
 ## Tools
 
 The project needs the machine's sign-off command `signoff`, which is the
 project's sign-off; only SIGNOFF PASS is signed off. It also uses
-OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD, Yosys
-with `read_slang`, Verilator, Icarus Verilog, KLayout and, for `make model`
-only, the Debian package `rumur`.
+OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD and
+OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and, for
+`make model` only, the Debian package `rumur`. Detailed routing preloads
+jemalloc (Debian package `libjemalloc2`) where it is installed.
 
 ## Test command
 
     make -j 3 ci
 
-This is what `.ci/run` calls. It runs the bench on both levels and the mutant
-check (`signoff run --only lock,design,bench` and `--only mutants`), the slice
-flow through placement, `signoff run --early` on the placed slice and on the
-synthesized top, and the floorplan check with the two broken inputs that must
-make it fail. A run of `.ci/run` from a fresh clone with an empty HOME took
-22 minutes on 2026-12-25 (the mutant check alone 18 minutes, beside the slice
-flow), a little over the 20 minutes aimed at. It ends SIGNOFF OPEN for the
-mutant check, which is on the pending list.
+This is what `.ci/run` calls. It runs the bench on both levels, line and
+branch coverage and the mutant check (`signoff run --only lock,design,bench`,
+`--only coverage` and `--only mutants`), the slice flow through placement,
+`signoff run --early` on the placed slice and on the synthesized top, and the
+floorplan check with the two broken inputs that must make it fail.
 
-Other targets: `make bench`, `make mutants`, `make model` (Murphi models,
-outside CI), `make four-state` (Icarus run with no unknown control output after
-reset), `make picture`, and the stages `rop_slice-synth` to `rop_slice-place`,
-`rop_slice-cts`, `rop_slice-abstract` and `kewanee_rop-synth` to
-`kewanee_rop-place`. Build output goes to `build/`.
+`make signoff` rebuilds both levels to GDS and their views, runs `signoff` on
+the slice and then the top, the project's own checks (`make checks`, with
+`make checks-bad` for their broken inputs), the scan shift simulation and
+the four-state run, and ends with the verdict of each step. It takes hours
+and is not part of CI.
+
+Other targets: `make bench`, `make mutants`, `make coverage`, `make model`
+(Murphi models, outside CI), `make four-state`, `make scan-shift`,
+`make checks`, `make picture`, `make picture-top`, and the stages
+`rop_slice-synth` to `rop_slice-views` and `kewanee_rop-synth` to
+`kewanee_rop-views`. Build output goes to `build/`.
 
 ## Repository
 

@@ -42,7 +42,8 @@ R9   Point feeds at each bump leave the top over     serious   The drop is split
      its share of the IR-drop limit.                           fed over bump footprints on the M9 straps.      levels
 R10  The south pins and the corner nets have too     serious   A 12 um south strip holds the input registers   top global route without
      few tracks under the slices.                              and corner logic, and the slice grid ends on    overflow, floorplan check
-                                                               M5.
+                                                               M5. The spine strip is 74.3 um wide, so the
+                                                               80 um of south pins escape (top runs 4 to 6).
 R11  The named flip-flops alone leave too little     minor     The outline starts from about 9,800 um2 per     cell count at first synthesis,
      area per cell for the rest of the slice.                  slice, corrected by the first synthesis.        floorplan check
 R12  Back-to-back full tiles reach only about 8      minor     None. The requirement is a peak of 16 samples   ``workload`` figure

@@ -45,16 +45,16 @@ recorded in `runs/`.
 | Slice setup and hold, extracted | not negative | +9.81 ps, +7.52 ps | slice run 10 (placement before the scan fix) |
 | Slice setup, committed flow | not negative | -5.13 ps at global route, not routed | slice run 11 |
 | Top setup and hold, extracted | not negative | -18.53 ps (2 endpoints), +5.33 ps | top run 6 |
-| Flat timing, both levels | not negative | setup -6.66 ps, hold +3.78 ps (estimate) | `make checks`, top run 5 with the slice of run 8 |
-| Slice budgets in four contexts | within budget | 1,108 of 1,108 ports (estimate) | `make checks`, as above |
+| Flat timing, both levels | not negative | setup -18.53 ps (2 endpoints of the top), hold +3.51 ps; shift mode passes | `make checks`, top run 6 with slice run 10 |
+| Slice budgets in four contexts | within budget | 72 of 1,156 ports under the hold minimum at SS (worst -6.3 ps), all within at FF | `make checks`, as above |
 | Detailed-routing violations | none | 0 (slice), 0 (top) | slice run 10, top run 6 |
 | Global route overflow | none | 0 (slice), 0 (top) | slice run 11, top run 6 |
-| Insertion delay, slow corner | at most 600 ps | 492 ps | top run 6, slice sinks from the slice view |
-| Skew over all sinks | at most 100 ps | 69.9 ps slow, 61.6 ps fast | top run 6 |
-| SLVT share | at most 32% of cells | 8.3% (slice), 3.7% (whole block, estimate) | slice run 10, `make checks` on top run 5 and slice run 8 |
+| Insertion delay, slow corner | at most 600 ps | 460.3 ps (flat, every sink) | `make checks`, top run 6 with slice run 10 |
+| Skew over all sinks | at most 100 ps | 54.2 ps slow, 52.5 ps fast (flat, macro pins included) | `make checks`, as above |
+| SLVT share | at most 32% of cells | 8.3% (slice), 7.4% (whole block) | `make checks`, top run 6 with slice run 10 |
 | Scan chains | at most 500 flops | 412 (slice), 489 (spine) | slice run 11, top run 5 |
-| Scan shift through every chain | every chain passes | 12 slice chains pass on a placed netlist once its dead scan-output drivers are removed from a copy, 56 top chains pass on the placed top | scripts/scan_shift.sh on slice run 6 and top run 5 |
-| Starting utilization | 54% | 53.86% | `make checks` on slice run 7 |
+| Scan shift through every chain | every chain passes | 12 slice chains and 56 top chains pass | `scripts/scan_shift.sh` on slice run 10 and top run 6 |
+| Starting utilization | 54% | 53.86% | `make checks`, slice run 10 |
 | Channel between slices | at most 10 um | 6.50 um | top run 6 |
 | Die aspect | about 1.4:1 | 1.37:1 (329.2 x 239.8 um) | top run 6 |
 | Write latency, shader pin to sample store | at most 10 cycles | 6 cycles, every slice and bank | `make check-latency`, RTL |
@@ -84,8 +84,8 @@ was cut or padded to move the count.
   outline would give the aspect with a narrower spine.
 - `signoff` has not finished a whole run at either level. Its checks of the
   top's power, IR drop, DRC and LVS need the slice GDS, which exists only from
-  slice run 10. Flat timing, the budget comparison and the scan shift
-  simulation have not run on both final databases together.
+  slice run 10. The project's own checks ran on top run 6 with slice run 10,
+  and flat setup and the slow-corner hold budget of 72 slice ports miss.
 - In shift mode OpenSTA passes no clock through an ICG whose test enable is
   held at 1, so the flow's own shift-mode timing leaves the slice registers
   untimed. The flat check holds the scan flops' enables instead.

@@ -93,7 +93,13 @@ signoff: verdict-clean
 
 # The slice is taken through placement, the top through synthesis. The
 # mutant run and the flow share the machine, so CI runs make -j 3 to take them side by side.
-ci: bench coverage mutants early check-floorplan check-floorplan-bad
+
+# The top's synthesis reads only the slice's pins from its abstract, so CI
+# writes the abstract from the placed slice and builds no slice clock tree.
+CI_TARGETS := bench coverage mutants early check-floorplan check-floorplan-bad
+
+ci:
+	$(MAKE) --no-print-directory ROP_SLICE_ABSTRACT_SOURCE=place $(CI_TARGETS)
 
 clean:
 	rm -rf build/rop_slice build/kewanee_rop build/signoff build/model

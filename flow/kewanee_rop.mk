@@ -35,7 +35,10 @@ KEWANEE_ROP_COMMON := $(KEWANEE_ROP_FLOW)/settings.tcl $(KEWANEE_ROP_FLOW)/load.
 export KEWANEE_ROP_ROOT KEWANEE_ROP_BUILD KEWANEE_ROP_RTL
 export ROP_SLICE_LEF ROP_SLICE_LIB_SLOW ROP_SLICE_LIB_FAST ROP_SLICE_LIB_TYPICAL
 
-KEWANEE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+# The flow's own Makefile runs its synthesis recipe once for each of two
+# targets when it inherits parallel jobs, and the two runs then corrupt each
+# other's files, so it is called with one job.
+KEWANEE_ORFS = $(MAKE) -j 1 -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(KEWANEE_ROP_FLOW)/config.mk \
                WORK_HOME=$(KEWANEE_ROP_BUILD)/orfs \
                NUM_CORES=$(KEWANEE_CORES) \

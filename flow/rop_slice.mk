@@ -35,10 +35,13 @@ rop_slice-abstract:  $(ROP_SLICE_BUILD)/abstract/rop_slice.lef
 
 ROP_SLICE_SOURCES = rtl/rop_pkg.sv rtl/rop_icg.sv rtl/rop_rf_128x64.sv rtl/rop_rf_64x64.sv $(wildcard rtl/rop_slice*.sv)
 
+# The flow's own Makefile runs its synthesis recipe once for each of two
+# targets when it inherits parallel jobs, and the two runs then corrupt each
+# other's files, so it is called with one job.
 $(ROP_SLICE_BUILD)/synth.odb: $(ROP_SLICE_SOURCES) constraints/rop_slice.func.sdc \
                               flow/rop_slice/config.mk flow/common/platform.mk flow/common/dont_use.mk
 	mkdir -p $(ROP_SLICE_BUILD)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile synth \
+	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile synth \
 	  DESIGN_CONFIG=$(CURDIR)/flow/rop_slice/config.mk WORK_HOME=$(ROP_SLICE_ORFS) \
 	  NUM_CORES=4 DONT_USE_CELLS="$(ROP_SYNTH_DONT_USE)"
 	cp $(ROP_SLICE_RESULTS)/1_2_yosys.v $(ROP_SLICE_BUILD)/synth.v

@@ -82,7 +82,13 @@ was cut or padded to move the count.
 - The spine strip is 74.3 um wide because the die aspect sets it. The
   spine's cells fill only about 13% of the strips. A wider and lower slice
   outline would give the aspect with a narrower spine.
-- `signoff` has not finished a whole run at either level. Its checks of the
+- `signoff` has not finished a whole run at either level. On slice run 10 a
+  whole run was stopped twice by the machine running out of memory, after it
+  had passed lock, placement, grid, size, structure, design, LVS, crossings,
+  equivalence, parasitics, slack, corners, macros, exceptions, constrained,
+  sdc, power and bench, with electrical open and clocks failing (clock-pin
+  slew at TT 63.7 ps against 60 ps at two flops); DRC and the rest did not
+  run. Its checks of the
   top's power, IR drop, DRC and LVS need the slice GDS, which exists only from
   slice run 10. The project's own checks ran on top run 6 with slice run 10,
   and flat setup and the slow-corner hold budget of 72 slice ports miss.

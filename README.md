@@ -118,6 +118,9 @@ branch coverage and the mutant check (`signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants`), the slice flow through placement,
 `signoff run --early` on the placed slice and on the synthesized top, and the
 floorplan check with the two broken inputs that must make it fail.
+A run of `.ci/run` from a fresh clone with an empty HOME passed in 26
+minutes on 2026-12-25 while other runs shared the machine (the mutant check
+alone took 19 minutes), over the 20 minutes aimed at.
 
 `make signoff` rebuilds both levels to GDS and their views, runs `signoff` on
 the slice and then the top, the project's own checks (`make checks`, with

@@ -109,5 +109,10 @@ inside a block reads worse in flat timing, with little to spare.
 6. Not checked
 --------------
 
-The figures above are the flow's own. The sign-off verdict on the ECO
-database is given in its own record once the run has ended.
+The figures above are the flow's own. A whole sign-off run on the ECO
+database (``signoff run signoff/rop_slice.toml -j 4``, 2026-12-25) had not
+ended when this record was written. Its finished checks passed placement,
+grid, structure, design, LVS and equivalence, and its timing reports read
+setup +9.8 ps at SS and hold +7.5 ps at FF in both modes, with the one slew
+miss above. Its verdict, DRC, IR drop, power, coverage and mutants are not
+recorded here.

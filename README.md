@@ -58,7 +58,7 @@ recorded in `runs/`.
 | Channel between slices | at most 10 um | 6.50 um | top run 6 |
 | Die aspect | about 1.4:1 | 1.37:1 (329.2 x 239.8 um) | top run 6 |
 | Write latency, shader pin to sample store | at most 10 cycles | 6 cycles, every slice and bank | `make check-latency`, RTL |
-| Static IR drop | 0.5% slice, 2.5% top | not run to the end | |
+| Static IR drop | 0.5% slice, 2.5% top | 0.80% VDD, 0.82% VSS (slice, open); top not run | `signoff run` on slice run 10 |
 | Sign-off, both levels | SIGNOFF PASS | not reached | |
 
 The slice is above its cell estimate with its sizing parameter at the bottom of
@@ -82,13 +82,13 @@ was cut or padded to move the count.
 - The spine strip is 74.3 um wide because the die aspect sets it. The
   spine's cells fill only about 13% of the strips. A wider and lower slice
   outline would give the aspect with a narrower spine.
-- `signoff` has not finished a whole run at either level. On slice run 10 a
-  whole run was stopped twice by the machine running out of memory, after it
-  had passed lock, placement, grid, size, structure, design, LVS, crossings,
-  equivalence, parasitics, slack, corners, macros, exceptions, constrained,
-  sdc, power and bench, with electrical open and clocks failing (clock-pin
-  slew at TT 63.7 ps against 60 ps at two flops); DRC and the rest did not
-  run. Its checks of the
+- A whole `signoff` run on slice run 10 ends SIGNOFF FAIL with 23 checks
+  passed, LVS and equivalence among them. Gate-level simulation fails every
+  run from a random start on an immediate assertion in the outstanding map,
+  whose guard is a synchronized reset that a random start can leave high.
+  Static IR drop is 0.80% against 0.5% (M5 straps only), clock-pin slew at
+  TT is 63.7 ps against 60 ps at two flops, one pin is over its slew limit,
+  and no row has been recorded. No whole run has been made at the top. Its checks of the
   top's power, IR drop, DRC and LVS need the slice GDS, which exists only from
   slice run 10. The project's own checks ran on top run 6 with slice run 10,
   and flat setup and the slow-corner hold budget of 72 slice ports miss.

@@ -106,13 +106,28 @@ because its driver has no faster flavour. It needs a buffer, and so a
 routing change. The hold margin of 7.52 ps covers the 4 to 6 ps that hold
 inside a block reads worse in flat timing, with little to spare.
 
-6. Not checked
---------------
+6. Sign-off
+-----------
 
 The figures above are the flow's own. A whole sign-off run on the ECO
-database (``signoff run signoff/rop_slice.toml -j 4``, 2026-12-25) had not
-ended when this record was written. Its finished checks passed placement,
-grid, structure, design, LVS and equivalence, and its timing reports read
-setup +9.8 ps at SS and hold +7.5 ps at FF in both modes, with the one slew
-miss above. Its verdict, DRC, IR drop, power, coverage and mutants are not
-recorded here.
+database (``signoff run signoff/rop_slice.toml -j 4``, 2026-12-25, the third
+attempt, since two were stopped by the machine running out of memory) ended
+in SIGNOFF FAIL with the items below. Setup (+9.8 ps at SS) and hold
+(+7.5 ps at FF) passed in both modes, as did DRC, LVS, routing,
+equivalence, crossings, power (67.3 mW) and mutants.
+
+::
+
+  fail slew/func/TT: 63.733 ps (at most 60), u_state.count[79][1]$_DFFE_PP_/CLK; 2 of 4939 pins over
+  fail drop/VDD: 0.80143 % (at most 0.5), 5.61 mV at clkbuf_regfile_58075 (66.96, 103.95)
+  fail drop/VSS: 0.82343 % (at most 0.5), 5.76 mV at clkbuf_regfile_58075 (66.96, 104.22)
+  fail slew/func/SS: 1 pins over; worst _38194_/A 0.332 ns (at most 0.32)
+  FAIL  gatesim      0 of 24 items passed
+  ERROR record       0 of 1 items passed
+
+The clock slew miss comes from the leaves of 30 sinks on BUFx12, and the
+drop from the grid of M5 straps alone over the top edge of the order-list
+macro. Both need the tree or the grid rebuilt, and with them the route.
+Every gate-level run stops at the first clock edge from a random start, on
+an assertion of the spine's outstanding map (``rop_spine_omap.sv``, line
+169), in the synthesized netlist as in the final one.

@@ -83,7 +83,7 @@ was cut or padded to move the count.
   spine's cells fill only about 13% of the strips. A wider and lower slice
   outline would give the aspect with a narrower spine.
 - A whole `signoff` run on slice run 10 ends SIGNOFF FAIL with 23 checks
-  passed, LVS and equivalence among them. Gate-level simulation fails every
+  passed, DRC, LVS and equivalence among them. Gate-level simulation fails every
   run from a random start on an immediate assertion in the outstanding map,
   whose guard is a synchronized reset that a random start can leave high.
   Static IR drop is 0.80% against 0.5% (M5 straps only), clock-pin slew at

@@ -109,9 +109,13 @@ against the macro's obstruction at the same pins:
 The register file is mirrored (MY), so its pins lie on its east edge at
 x = 27.584 um, and the M5 VDD strap of the new pitch runs over the macro at
 27.216 to 27.336 um, with its vias onto the macro's M4 rails within 0.3 um
-of the pins. Run 10, on the pitch of 5.4 um, routed clean with straps at
-27.300 and 27.492 um over the same edge, so the cause of the two shorts
-was not found.
+of the pins (VSS beside it at 27.024 to 27.144 um). Run 10, on the pitch
+of 5.4 um, routed clean with its nearest straps outside the macro, VSS at
+28.104 to 28.224 um and VDD at 28.296 to 28.416 um, 0.52 um east of the
+pins (read from the databases of both runs; an earlier version of this
+record gave run 10's straps wrongly as 27.300 and 27.492 um). A strap over
+the macro within 0.3 um of its pins is therefore the suspect; it was not
+tested on its own.
 
 5. ECO and final stage
 ----------------------

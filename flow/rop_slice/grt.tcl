@@ -38,16 +38,19 @@ report_worst_slack -min
 # Repair against global routes
 # ----------------------------------------------------------------------------
 
-# Sign-off extracts the routed layout afresh, and one scan flop's net came
-# out at 332 ps of slew against the 320 ps limit, so slew and capacitance
-# are repaired with a margin here.
-repair_design -slew_margin 10 -cap_margin 10
+# Sign-off extracts the routed layout afresh. One scan flop's net came out
+# at 332 ps of slew against the 320 ps limit with no margin here (slice
+# run 10), and five pins at up to 351 ps with a slew margin of 10% (slice
+# run 12), so slew is repaired with a margin of 20%.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 
+# The routed and extracted slice read 13 ps worse than global route in
+# slice run 12 (-69.4 against -56.0 ps), so setup is repaired to a margin.
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -32,7 +32,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins $grid_top_layer
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $grid_strap_pitch -offset 0.300
+# The offset keeps every strap at least 0.42 um from the pin column of each
+# register file (east edges at 9.224, 27.584, 46.052 and 64.412 um). In
+# slice run 12 a VDD strap over a store register file ran 0.22 um from its
+# pins, and the router left two shorts between the macro's obstruction and
+# its rd_data wires there through 64 passes.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $grid_strap_pitch -offset 0.744
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -50,8 +50,11 @@ set root_gate_master  ICGx5_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers     {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_leaf_buffer BUFx12_ASAP7_75t_L
+# A leaf of slice run 12 (clknet_leaf_205_gclk) held two groups of flops
+# 18 um apart within the 45 um span, and its far pins read 62.2 ps of clock
+# slew at TT against 60 ps, so the span is 30 um.
 set clock_leaf_sinks  24
-set clock_leaf_span   45
+set clock_leaf_span   30
 set hold_margin       10
 set setup_margin      10
 
@@ -60,8 +63,11 @@ set setup_margin      10
 # ----------------------------------------------------------------------------
 
 set signal_layers     {M2 M5}
+# M5 straps every 2.7 um: the static drop was estimated at 0.43% against
+# the 0.5% limit (0.80% measured at 5.4 um, 0.37% at 2.16 um, slice runs
+# 10 and 12), and the straps of 2.16 um cost 150 ps at global route.
 set grid_top_layer    M5
-set grid_strap_pitch  2.160
+set grid_strap_pitch  2.700
 
 # Rows take the implant of the cells beside them, so every threshold voltage
 # needs fillers of its own.

@@ -112,15 +112,14 @@ clean:
 # Layout picture
 # ----------------------------------------------------------------------------
 
-# doc/img/rop_slice_place.png and doc/img/kewanee_rop_final.png are written
-# by these targets.
-picture: $(ROP_SLICE_BUILD)/place.odb
-	printf '%s\n' 'read_db $<' 'write_def $(ROP_SLICE_BUILD)/place.def' > $(ROP_SLICE_BUILD)/picture.tcl
-	openroad -no_init -exit $(ROP_SLICE_BUILD)/picture.tcl
-	klayout -zz -r scripts/layout_picture.py -rd def=$(ROP_SLICE_BUILD)/place.def -rd png=doc/img/rop_slice_place.png
+# doc/img/rop_slice_final.png and doc/img/kewanee_rop_final.png are written
+# by these targets, each from the DEF that its level's final stage writes,
+# which is not rebuilt here.
+picture:
+	test -s $(ROP_SLICE_BUILD)/final.def
+	klayout -zz -r scripts/layout_picture.py -rd def=$(ROP_SLICE_BUILD)/final.def -rd png=doc/img/rop_slice_final.png \
+	  -rd size=800x700
 
-# The picture is drawn from the DEF that the top's final stage writes, which
-# is not rebuilt here.
 picture-top:
 	test -s $(KEWANEE_ROP_BUILD)/final.def
 	klayout -zz -r scripts/layout_picture.py -rd def=$(KEWANEE_ROP_BUILD)/final.def -rd png=doc/img/kewanee_rop_final.png \

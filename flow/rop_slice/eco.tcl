@@ -113,7 +113,12 @@ puts [format "after the swaps: WNS %.2f ps, %d slew misses, %d nets in router vi
 
 # The detailed route of this round stopped on a segmentation fault in the
 # router's reading of the design (drt::io::Parser::updateNetRouting) on
-# slice run 12, so the round runs only when ROP_ECO_REROUTE is 1.
+# slice run 12, so the round runs only when ROP_ECO_REROUTE is 1. A second
+# attempt on the same database, saved just before the route, showed a
+# corrupt stored wire on net419 (the scan enable's fan-out, whose pins the
+# round did not change): decoding it reads past its end. The wire was
+# whole in the routed and in the swapped database, so the repairs of the
+# round damaged it; which command does was not found.
 set reroute [expr {[info exists ::env(ROP_ECO_REROUTE)] && $::env(ROP_ECO_REROUTE)}]
 if {!$reroute} {
   puts "repair round with reroute left out (ROP_ECO_REROUTE is not 1)"

@@ -14,8 +14,8 @@ macros (32 in all).
 
 The picture shows the routed top of top run 7 (`make picture-top`): the four
 slices drawn as their abstracts, obstructed on M1 to M5, the 74.3 um spine
-strip between the pairs and the south strip along the bottom edge. The placed slice of slice run 6
-is in `doc/img/rop_slice_place.png` (`make picture`).
+strip between the pairs and the south strip along the bottom edge. The routed slice of slice
+run 13 is in `doc/img/rop_slice_final.png` (`make picture`).
 
 **Status: not signed off.** Both levels are routed to a final database and
 GDS: slice run 12, built by the committed flow, and top run 7, built on

@@ -28,6 +28,8 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 11   ac381a4     grt       -5.13     -66.78    10.03     0         --     --
 12   fe86aba     grt       -56.03    -643.30   9.79      0         --     --
 12   fe86aba     eco       -32.54    -535.80   6.41      0         2      7,581
+13   fe86aba     grt       1.93      0.00      7.01      0         --     --
+13   fe86aba     eco       11.63     0.00      6.84      0         0      7,548
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 6 were made on 2026-12-24, and later runs on 2026-12-25. From
@@ -42,7 +44,10 @@ scan stitch removed the dead drivers of the scan outputs, so the flow as
 committed rebuilds run 11 rather than run 10. Run 11 stopped in detailed
 routing (``slice_11_scan_fix_chain.rst``). Run 12 puts the M5 straps every
 2.16 um instead of 5.4 um, for the static drop, and is read after global
-route and after its ECO (``slice_12_denser_straps.rst``).
+route and after its ECO (``slice_12_denser_straps.rst``). Run 13 puts
+them every 2.7 um, clear of the register files' pins, and passed a whole
+sign-off run (``slice_13_straps_2p7.rst``); two variants of it that were
+taken only to global route are in its record.
 
 2. Top level
 ------------

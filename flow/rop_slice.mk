@@ -123,7 +123,10 @@ $(ROP_SLICE_BUILD)/final.gds: $(ROP_SLICE_BUILD)/final.odb
 
 # Each corner is written in a session of its own. The abstract lets the top
 # start from the clock tree, and the views are the hand-off of the routed
-# slice.
+# slice. The slow session writes the LEF after its Liberty view, and the
+# top's rules take the views as made from the LEF, so the views are touched
+# last: otherwise make counts them out of date and rebuilds the top from
+# synthesis.
 ROP_SLICE_ABSTRACT_SOURCE ?= cts
 
 $(ROP_SLICE_BUILD)/abstract/rop_slice.lef: $(ROP_SLICE_BUILD)/$(ROP_SLICE_ABSTRACT_SOURCE).odb flow/rop_slice/abstract.tcl
@@ -132,6 +135,7 @@ $(ROP_SLICE_BUILD)/abstract/rop_slice.lef: $(ROP_SLICE_BUILD)/$(ROP_SLICE_ABSTRA
 	  ROP_VIEW_DIR=$(ROP_SLICE_BUILD)/abstract \
 	    $(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/abstract_$$corner.log flow/rop_slice/abstract.tcl || exit 1; \
 	done
+	touch $(ROP_SLICE_BUILD)/abstract/rop_slice_*.lib
 
 $(ROP_SLICE_BUILD)/views/rop_slice.lef: $(ROP_SLICE_BUILD)/final.odb flow/rop_slice/abstract.tcl
 	for corner in slow typical fast; do \

@@ -123,10 +123,14 @@ $(KEWANEE_ROP_BUILD)/route.spef: $(KEWANEE_ROP_BUILD)/route.odb $(KEWANEE_ROP_RO
 	test -s $@
 
 # Setup and slew left over after routing are repaired against the extracted
-# parasitics, and only the changed nets are routed again.
+# parasitics, and only the changed nets are routed again. The stage's route
+# costs as much as a full route in its first passes, so it takes eight
+# threads, pinned so that it repeats exactly.
+KEWANEE_ECO_CORES = 8
+
 $(KEWANEE_ROP_BUILD)/eco.odb: $(KEWANEE_ROP_BUILD)/route.odb $(KEWANEE_ROP_BUILD)/route.spef \
-                              $(KEWANEE_ROP_FLOW)/eco.tcl $(KEWANEE_ROP_COMMON)
-	cd $(KEWANEE_ROP_ROOT) && LD_PRELOAD=$(KEWANEE_ALLOCATOR) openroad -exit -no_init -threads $(KEWANEE_CORES) \
+                              $(KEWANEE_ROP_FLOW)/eco.tcl $(KEWANEE_ROP_ROOT)/flow/common/eco_route.tcl $(KEWANEE_ROP_COMMON)
+	cd $(KEWANEE_ROP_ROOT) && LD_PRELOAD=$(KEWANEE_ALLOCATOR) openroad -exit -no_init -threads $(KEWANEE_ECO_CORES) \
 	  -log $(KEWANEE_ROP_BUILD)/logs/eco.log $(KEWANEE_ROP_FLOW)/eco.tcl
 	test -s $@
 

@@ -7,6 +7,70 @@
 # global_route -end_incremental and eco_detailed_route.
 
 # ----------------------------------------------------------------------------
+# Threshold voltage swaps
+# ----------------------------------------------------------------------------
+
+# Only threshold voltages are swapped, by script, because repair_timing
+# with the VT swap move alone stops on a segmentation fault. The flavours
+# of a cell share their outline and pins, so the routed wires stay as they
+# are and only the GDS is streamed again.
+proc eco_swap_to_slvt {pins} {
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach pin $pins {
+    # A path through the top's hierarchy also holds the pins of its modules,
+    # and a path from a port holds the port, whose cells are its loads.
+    if {[get_property $pin is_hierarchical] || [get_property $pin is_port]} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} continue
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF|ICG)} $name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
+    set faster [[ord::get_db] findMaster ${stem}SL]
+    if {$faster eq "NULL"} continue
+    $inst swapMaster $faster
+    incr swapped
+  }
+  return $swapped
+}
+
+# Paths are repaired to a margin, because sign-off extracts the layout
+# afresh.
+proc eco_swap_setup {margin} {
+  for {set round 1} {$round <= 20} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+    if {![llength $paths]} break
+    set swapped [eco_swap_to_slvt [concat {*}[lmap path_end $paths {[$path_end path] pins}]]]
+    puts [format "round %d: %d endpoints inside the margin, %d cells swapped to SLVT, WNS %.2f ps" \
+      $round [llength $paths] $swapped [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    if {!$swapped} break
+  }
+}
+
+# Slew misses sit on long nets, so their drivers go to SLVT as well.
+proc eco_swap_slew {} {
+  for {set round 1} {$round <= 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+        lappend drivers {*}[get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+      }
+    }
+    if {![llength $drivers]} break
+    puts [format "slew round %d: %d drivers, %d swapped to SLVT" $round [llength $drivers] [eco_swap_to_slvt $drivers]]
+  }
+}
+
+# Pins over the slew limit
+proc eco_slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  return [regexp -all -line {VIOLATED} [sta::redirect_string_end]]
+}
+
+# ----------------------------------------------------------------------------
 # Routed state
 # ----------------------------------------------------------------------------
 

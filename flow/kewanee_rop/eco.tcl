@@ -35,20 +35,54 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_drv_before.rpt
 
 # ----------------------------------------------------------------------------
+# Threshold voltage swaps
+# ----------------------------------------------------------------------------
+
+# Swaps move no wire, so they come first. On top run 8 the repair round
+# below (slew buffers, sizing and hold buffers) left the router at 1,261
+# violations, unchanged over its last 30 passes, while the routed top had
+# none; on the slice, the same round's repair_timing damaged the stored wire
+# of an unchanged net.
+source $::env(KEWANEE_ROP_ROOT)/flow/common/eco_route.tcl
+eco_swap_setup $eco_setup_margin
+eco_swap_slew
+
+set worst_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set worst_hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+set slew_misses [eco_slew_misses]
+puts [format "after the swaps: setup %.2f ps, hold %.2f ps, %d slew misses" $worst_setup $worst_hold $slew_misses]
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_drv_swapped.rpt
+
+# The repair round runs only for what the swaps leave: negative setup or
+# hold, or a pin over the slew limit.
+if {$worst_setup >= 0 && $worst_hold >= 0 && !$slew_misses} {
+  puts "repair round with reroute left out: nothing left to repair"
+  check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+  write_db $build_dir/eco.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 # A net that the repair changes loses its extracted parasitics and is timed
 # without wire load (EST-0027) until the final stage extracts again, so
 # every repair keeps a margin.
-source $::env(KEWANEE_ROP_ROOT)/flow/common/eco_route.tcl
-
 eco_snapshot $block
 global_route -start_incremental
 
+# repair_timing runs only for a negative slack that the swaps left, since
+# on the slice it damaged a stored wire. (A make of this stage on top run 8
+# with repair_timing in every round also ended on a segmentation fault, with
+# nothing in its log after the start; where was not found.)
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+if {$worst_setup < 0} {
+  repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
+}
+if {$worst_hold < 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # ----------------------------------------------------------------------------
 # Reroute of changed nets

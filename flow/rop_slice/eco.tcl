@@ -37,51 +37,11 @@ report_tns -max
 # Repair
 # ----------------------------------------------------------------------------
 
-# Only threshold voltages are swapped, by script, because repair_timing
-# with the VT swap move alone stops on a segmentation fault. The flavours
-# of a cell share their outline and pins, so the routed wires stay as they
-# are and only the GDS is streamed again.
-proc swap_to_slvt {pins} {
-  set block [ord::get_db_block]
-  set swapped 0
-  foreach pin $pins {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL"} continue
-    set name [[$inst getMaster] getName]
-    if {[regexp {^(DFF|SDF|ICG)} $name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
-    set faster [[ord::get_db] findMaster ${stem}SL]
-    if {$faster eq "NULL"} continue
-    $inst swapMaster $faster
-    incr swapped
-  }
-  return $swapped
-}
-
-# Paths are repaired to a margin, because sign-off extracts the layout
-# afresh.
-for {set round 1} {$round <= 20} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin]
-  if {![llength $paths]} break
-  set swapped [swap_to_slvt [concat {*}[lmap path_end $paths {[$path_end path] pins}]]]
-  puts [format "round %d: %d endpoints inside the margin, %d cells swapped to SLVT, WNS %.2f ps" \
-    $round [llength $paths] $swapped [expr {[sta::worst_slack_cmd max] * 1e12}]]
-  if {!$swapped} break
-}
-
-# Slew misses sit on long nets, so their drivers go to SLVT as well.
-for {set round 1} {$round <= 3} {incr round} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set drivers {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
-      lappend drivers {*}[get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
-    }
-  }
-  if {![llength $drivers]} break
-  puts [format "slew round %d: %d drivers, %d swapped to SLVT" $round [llength $drivers] [swap_to_slvt $drivers]]
-}
+# Threshold voltages first, for setup to a margin and for slew, so that no
+# wire moves (flow/common/eco_route.tcl).
+source flow/common/eco_route.tcl
+eco_swap_setup $setup_margin
+eco_swap_slew
 
 # ----------------------------------------------------------------------------
 # Repair with reroute
@@ -90,9 +50,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # What the swaps leave is repaired by sizing and buffering, and the changed
 # nets are routed again. Changed nets are timed without wires until the
 # final stage extracts again (EST-0027), so the repairs keep margins.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_misses [regexp -all -line {VIOLATED} [sta::redirect_string_end]]
+set slew_misses [eco_slew_misses]
 set worst_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 
 # Signal nets in the router's last violations are routed again from their
@@ -118,14 +76,14 @@ puts [format "after the swaps: WNS %.2f ps, %d slew misses, %d nets in router vi
 # corrupt stored wire on net419 (the scan enable's fan-out, whose pins the
 # round did not change): decoding it reads past its end. The wire was
 # whole in the routed and in the swapped database, so the repairs of the
-# round damaged it; which command does was not found.
+# round damaged it. A round with repair_design alone left all 40,590
+# wires whole, so the damage comes from repair_timing.
 set reroute [expr {[info exists ::env(ROP_ECO_REROUTE)] && $::env(ROP_ECO_REROUTE)}]
 if {!$reroute} {
   puts "repair round with reroute left out (ROP_ECO_REROUTE is not 1)"
 }
 
 if {$reroute && ($worst_setup < 0 || $slew_misses || [llength $drc_nets])} {
-  source flow/common/eco_route.tcl
   set block [ord::get_db_block]
 
   remove_fillers

@@ -17,15 +17,13 @@ slices drawn as their abstracts, obstructed on M1 to M5, the 74.3 um spine
 strip between the pairs and the south strip along the bottom edge. The routed slice of slice
 run 13 is in `doc/img/rop_slice_final.png` (`make picture`).
 
-**Status: not signed off.** Both levels are routed to a final database and
-GDS: slice run 12, built by the committed flow, and top run 7, built on
-the tree abstract of slice run 12 (with the slice obstructions corrected
-once by a script outside the flow, see its record). Slice run 12 misses
-setup by 32.5 ps, which its denser M5 grid cost at global route, and keeps
-two router shorts at one register file's pins; slice run 10, on the older
-grid, met timing and routed clean but misses the static drop limit. No whole `signoff` run
-has passed at either level, and the open items below are in
-`signoff/pending`. The RTL is frozen at commit 5b6cbad, with one
+**Status: the slice is signed off; the top is not.** Slice run 13, built
+by the committed flow, passed a whole `signoff` run (SIGNOFF PASS, figures
+in `runs/signoff.csv`): setup +11.6 ps, no router violations, static drop
+0.42%, TT clock-pin slew 29.6 ps. Top run 8 is being built on the tree
+abstract of slice run 13; top run 7 (on slice run 12) is the last routed
+top, and no whole `signoff` run of the top has passed. The open items are
+in `signoff/pending`. The RTL is frozen at commit 5b6cbad, with one
 simulation-only change since (specification, section 11.4).
 
 ## Targets and results
@@ -43,20 +41,20 @@ recorded in `runs/`.
 | Back-to-back tiles | about 8 samples per cycle (finding R12) | 7.83 | workload run, commit 5c78b80 |
 | Mutants caught, all modules | at least 26 of 30 | 26 of 30 | `make mutants`, commit fe86aba |
 | Mutants caught, control logic | at least 14 of 20 | 20 of 20 | `make mutants`, commit fe86aba |
-| Line and branch coverage | 90% | top 99.75% and 99.67%, slice 100% and 100% | `make coverage-top`, commit fe86aba; slice at commit 5c78b80 |
-| Gate-level simulation, slice | every run passes | 24 of 24 | `signoff run --only gatesim`, netlists of slice run 10, commit fe86aba |
+| Line and branch coverage | 90% | top 99.75% and 99.67%, slice 100% and 100% | `make coverage-top`, commit fe86aba; slice in the sign-off of slice run 13, commit 829bd78 |
+| Gate-level simulation, slice | every run passes | 24 of 24 | whole `signoff run` of slice run 13, commit 829bd78 |
 | Ordering protocol models | no error | pass, every broken variant fails | `make model`, commit 2b08143 |
-| Slice cells | about 24,000 (estimate) | 33,534 without buffers and ties at synthesis, 39,736 routed, `PARK_DEPTH` = 32 | slice runs 6 and 12 |
+| Slice cells | about 24,000 (estimate) | 33,534 without buffers and ties at synthesis, 39,520 routed, `PARK_DEPTH` = 32 | slice runs 6 and 13 |
 | Spine cells | about 15,000 (estimate) | 15,983 placed | top run 5 |
-| Slice setup and hold, extracted | not negative | -32.54 ps, +6.41 ps (M5 straps every 2.16 um); +9.81 ps, +7.52 ps on the 5.4 um grid | slice run 12; slice run 10 (placement before the scan fix) |
+| Slice setup and hold, extracted | not negative | +11.63 ps, +6.84 ps (the flow's; sign-off: setup +11.6 ps, hold +26.2 ps at SS) | slice run 13 |
 | Top setup and hold, extracted | not negative | +12.05 ps, +9.81 ps (the flow's, on the slice's tree abstract); run 6 repaired: +9.68 ps, +10.04 ps | top run 7; top run 6 with the repair stage |
 | Flat timing, both levels | not negative | setup -32.54 ps (the slice's own paths, 244 endpoints in four copies), hold +3.45 ps; shift mode passes | `make checks`, top run 7 with slice run 12 |
 | Slice budgets in four contexts | within budget | all 1,156 ports within, at SS and FF | `make checks`, as above |
-| Detailed-routing violations | none | 2 shorts (slice run 12), 0 (slice run 10), 0 (top) | slice runs 12 and 10, top run 7 |
-| Global route overflow | none | 0 (slice), 0 (top) | slice run 12, top run 7 |
+| Detailed-routing violations | none | 0 (slice), 0 (top) | slice run 13, top run 7 |
+| Global route overflow | none | 0 (slice), 0 (top) | slice run 13, top run 7 |
 | Insertion delay, slow corner | at most 600 ps | 455.7 ps (flat, every sink) | `make checks`, top run 7 with slice run 12 |
 | Skew over all sinks | at most 100 ps | 50.6 ps slow, 62.6 ps fast (flat, macro pins included) | `make checks`, as above |
-| SLVT share | at most 32% of cells | 10.9% (slice run 12), 9.7% (whole block) | `make checks`, top run 7 with slice run 12 |
+| SLVT share | at most 32% of cells | 8.2% (slice run 13); 9.7% (whole block, top run 7 with slice run 12) | slice run 13's final stage; `make checks` |
 | Scan chains | at most 500 flops | 412 (slice), 489 (spine) | slice run 11, top run 5 |
 | Scan shift through every chain | every chain passes | 12 slice chains and 56 top chains pass | `scripts/scan_shift.sh` on slice run 12 and top run 7 |
 | Starting utilization | 54% | 53.86% | `make checks`, slice run 10 |
@@ -64,8 +62,8 @@ recorded in `runs/`.
 | Die aspect | about 1.4:1 | 1.37:1 (329.2 x 239.8 um) | top run 6 |
 | Top wires inside slice outlines, M1 to M5 | none (the slice's layers) | 0 pieces deeper than 0.4 um (433 in top run 6) | `scripts/check_slice_margins.py` on top run 7 |
 | Write latency, shader pin to sample store | at most 10 cycles | 6 cycles, every slice and bank | `make check-latency`, RTL |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.37% VDD, 0.33% VSS (straps every 2.16 um; 0.80% and 0.82% on the 5.4 um grid of run 10); top 1.68% VDD, 1.96% VSS | `signoff run --only ...ir...` on slice run 12 and top run 7 |
-| Sign-off, both levels | SIGNOFF PASS | not reached: partial runs only; slice run 12 fails slack, routing (2 shorts), clocks (TT slew) and electrical; top run 7 fails macros (built on the tree abstract) | `signoff run --only`, slice run 12 and top run 7 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.41% VSS (straps every 2.7 um); top 1.68% VDD, 1.96% VSS | whole `signoff run` of slice run 13; `signoff run --only ...ir...` on top run 7 |
+| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS; top: not reached (top run 7's partial run failed macros, built on the tree abstract) | whole `signoff run` of slice run 13, commit 829bd78; `signoff run --only` on top run 7 |
 
 The slice is above its cell estimate with its sizing parameter at the bottom of
 its range (`PARK_DEPTH` = 32, down from the planned 64). The order state of 256
@@ -74,21 +72,20 @@ was cut or padded to move the count.
 
 ## Open items
 
-- Static drop against timing in the slice: with M5 straps every 5.4 um
-  (slice run 10) timing was met and the drop was 0.80% against 0.5%; with
-  straps every 2.16 um (slice run 12, 0.38% estimated on run 10's layout)
-  the straps took 5% of the routing resources, global route read 150 ps
-  worse before its repair and 51 ps worse after it, and the routed slice misses setup by 32.5 ps after threshold swaps, with
-  8 pins over the slew limit. A pitch between the two (2.7 um, 0.43%
-  estimated) has not been routed.
-- Slice run 12 keeps two router shorts on M4 at the pins of one mirrored
-  store register file, under a VDD strap of the new pitch; run 10 routed the
-  same pins clean, and the cause was not found.
+- The slice's static drop and timing were traded through the M5 strap
+  pitch: 0.80% with met timing at 5.4 um (slice run 10), 0.37% with setup
+  missed by 32.5 ps at 2.16 um (slice run 12), and 0.42% with setup
+  +11.6 ps at 2.7 um (slice run 13, signed off). Run 12's two router shorts
+  lay at a register file's pins under a strap 0.22 um from them; run 13
+  keeps every strap at least 0.42 um from the pins and routed clean, but
+  the cause was not tested on its own.
 - The slice ECO's repair round (sizing and buffering with an incremental
-  route) stopped the router on a segmentation fault on slice run 12, so it
-  runs only with `ROP_ECO_REROUTE=1`; the committed stage swaps threshold
-  voltages alone. The top's repair stage, which shares the round's code,
-  routed clean on a copy of top run 6 and on top run 7.
+  route) stopped the router on slice run 12: after its repairs the stored
+  wire of one unchanged net was corrupt, and with repair_design alone every
+  wire stayed whole, so repair_timing damages it. The round runs only with
+  `ROP_ECO_REROUTE=1`; the committed stage swaps threshold voltages alone,
+  which sufficed for slice run 13. The top's repair stage now swaps first
+  and runs repair_timing only for a negative slack left after the swaps.
 - The slice's detailed route takes about 90 minutes at eight threads, and
   the top's repair stage about 55 minutes at four, its first router passes
   costing as much as a full route.

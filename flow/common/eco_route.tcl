@@ -14,17 +14,18 @@
 # with the VT swap move alone stops on a segmentation fault. The flavours
 # of a cell share their outline and pins, so the routed wires stay as they
 # are and only the GDS is streamed again.
-proc eco_swap_to_slvt {pins} {
-  set block [ord::get_db_block]
+# Registers keep their flavour on timing paths, where a faster clock to
+# output would eat hold margin, but are swapped as drivers of a slew miss.
+proc eco_swap_to_slvt {pins {registers 0}} {
   set swapped 0
   foreach pin $pins {
     # A path through the top's hierarchy also holds the pins of its modules,
     # and a path from a port holds the port, whose cells are its loads.
     if {[get_property $pin is_hierarchical] || [get_property $pin is_port]} continue
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set name [[$inst getMaster] getName]
-    if {[regexp {^(DFF|SDF|ICG)} $name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
+    if {[regexp {^ICG} $name] || (!$registers && [regexp {^(DFF|SDF)} $name])} continue
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
     set faster [[ord::get_db] findMaster ${stem}SL]
     if {$faster eq "NULL"} continue
     $inst swapMaster $faster
@@ -59,7 +60,7 @@ proc eco_swap_slew {} {
       }
     }
     if {![llength $drivers]} break
-    puts [format "slew round %d: %d drivers, %d swapped to SLVT" $round [llength $drivers] [eco_swap_to_slvt $drivers]]
+    puts [format "slew round %d: %d drivers, %d swapped to SLVT" $round [llength $drivers] [eco_swap_to_slvt $drivers 1]]
   }
 }
 

@@ -28,6 +28,7 @@ proc eco_swap_to_slvt {pins {registers 0}} {
     if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
     set faster [[ord::get_db] findMaster ${stem}SL]
     if {$faster eq "NULL"} continue
+    dict set ::eco_swapped [$inst getName] $name
     $inst swapMaster $faster
     incr swapped
   }
@@ -36,11 +37,28 @@ proc eco_swap_to_slvt {pins {registers 0}} {
 
 # Paths are repaired to a margin, because sign-off extracts the layout
 # afresh.
-proc eco_swap_setup {margin} {
+# With data_only, the clock network of each path (its pins from the
+# launching register's clock pin back to the source) keeps its cells, so
+# that no clock latency moves.
+proc eco_data_pins {path_end} {
+  set pins {}
+  foreach pin [$path_end pins] {
+    if {[get_property $pin is_register_clock]} break
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc eco_swap_setup {margin {data_only 0}} {
   for {set round 1} {$round <= 20} {incr round} {
     set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
     if {![llength $paths]} break
-    set swapped [eco_swap_to_slvt [concat {*}[lmap path_end $paths {[$path_end path] pins}]]]
+    if {$data_only} {
+      set pins [concat {*}[lmap path_end $paths {eco_data_pins [$path_end path]}]]
+    } else {
+      set pins [concat {*}[lmap path_end $paths {[$path_end path] pins}]]
+    }
+    set swapped [eco_swap_to_slvt $pins]
     puts [format "round %d: %d endpoints inside the margin, %d cells swapped to SLVT, WNS %.2f ps" \
       $round [llength $paths] $swapped [expr {[sta::worst_slack_cmd max] * 1e12}]]
     if {!$swapped} break
@@ -62,6 +80,31 @@ proc eco_swap_slew {} {
     if {![llength $drivers]} break
     puts [format "slew round %d: %d drivers, %d swapped to SLVT" $round [llength $drivers] [eco_swap_to_slvt $drivers 1]]
   }
+}
+
+# A swapped cell whose net lost its parasitics is timed without wire until
+# the parasitics are read again, so hold is judged after that. A cell that
+# this stage swapped and that lies on a path that misses hold goes back to
+# its own flavour.
+proc eco_unswap_hold {reread} {
+  for {set round 1} {$round <= 5} {incr round} {
+    uplevel #0 $reread
+    set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    if {![llength $paths]} break
+    set restored 0
+    foreach pin [concat {*}[lmap path_end $paths {[$path_end path] pins}]] {
+      if {[get_property $pin is_hierarchical] || [get_property $pin is_port]} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set name [$inst getName]
+      if {![info exists ::eco_swapped] || ![dict exists $::eco_swapped $name]} continue
+      $inst swapMaster [[ord::get_db] findMaster [dict get $::eco_swapped $name]]
+      dict unset ::eco_swapped $name
+      incr restored
+    }
+    puts [format "hold round %d: %d endpoints below zero, %d cells swapped back" $round [llength $paths] $restored]
+    if {!$restored} break
+  }
+  uplevel #0 $reread
 }
 
 # Pins over the slew limit

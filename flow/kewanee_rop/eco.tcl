@@ -9,15 +9,17 @@ set block [ord::get_db_block]
 set_dont_use $flow_dont_use
 file mkdir $build_dir/reports
 
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
-
 # Shift paths need hold repair too, so the scan enable is left free here.
 # It changes only in shift mode, so its setup is given ten cycles.
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold  9  -from [get_ports scan_en]
+proc eco_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::sdc_func
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold  9  -from [get_ports scan_en]
+}
+eco_constraints
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -44,8 +46,19 @@ report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/ec
 # none; on the slice, the same round's repair_timing damaged the stored wire
 # of an unchanged net.
 source $::env(KEWANEE_ROP_ROOT)/flow/common/eco_route.tcl
-eco_swap_setup $eco_setup_margin
+eco_swap_setup $eco_setup_margin 1
 eco_swap_slew
+
+# The SDC times the inputs from the register nearest the mean clock
+# arrival, which the swaps move: on top run 8 they read hold +3.00 ps in
+# this session and -4.92 ps in the final stage's, where the SDC picked
+# another register (an input buffer made faster for setup). Constraints
+# and parasitics are therefore read again before hold is judged.
+eco_unswap_hold {
+  eco_constraints
+  read_spef -corner slow $build_dir/route.spef
+  read_spef -corner fast $build_dir/route.spef
+}
 
 set worst_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set worst_hold  [expr {[sta::worst_slack_cmd min] * 1e12}]

@@ -618,6 +618,13 @@ changes. After it ``make mutants`` again caught 26 of 30 and 20 of 20, and
 ``make coverage-top`` gave 99.75% of the lines and 99.67% of the branches,
 on 2026-12-25.
 
+A second change of the same kind followed for the failing gate-level
+simulation of the top (top run 8): the slice's port checks on its register
+files (store, park and order list) fired at the first clock edges, before
+the reset that the spine's netlist synchronizes had reached the slices, so
+they too wait for an edge that sees the reset low. Their flags exist only
+in simulation, and the slice netlist does not change.
+
 12 References
 =============
 

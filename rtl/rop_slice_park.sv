@@ -324,12 +324,20 @@ module rop_slice_park
     );
   end
 
-  // Port check
+  // Port check, armed by the first edge that sees the reset low (see the
+  // outstanding map); simulation only.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed) begin
       assert (!(read_valid && color_wr_valid && read_index == color_wr_index));
     end
   end
+`endif
 
   // --------------------------------------------------------------------------
   // Drain wait

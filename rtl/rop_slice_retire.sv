@@ -93,12 +93,20 @@ module rop_slice_retire
       .wr_mask (list_wr_mask[bank])
     );
 
-    // Port check
+    // Port check, armed by the first edge that sees the reset low (see the
+    // outstanding map); simulation only.
+`ifndef SYNTHESIS
+    bit checks_armed = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+      if (rst_n && checks_armed) begin
         assert (!(rd_en && list_wr_valid[bank] && in_qaddr[7:1] == list_wr_addr[bank]));
       end
     end
+`endif
   end
 
   // --------------------------------------------------------------------------

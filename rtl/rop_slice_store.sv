@@ -105,13 +105,21 @@ module rop_slice_store (
         .wr_mask (wr_mask)
       );
 
-      // Port checks
+      // Port checks, armed by the first edge that sees the reset low (see
+      // the outstanding map); simulation only.
+`ifndef SYNTHESIS
+      bit checks_armed = 1'b0;
+
       always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+          checks_armed <= 1'b1;
+        end
+        if (rst_n && checks_armed) begin
           assert (!(rd_en && wr_en && rd_addr == wr_addr));
           assert (32'(clear_sel) + 32'(imm_sel) + 32'(drain_sel) <= 1);
         end
       end
+`endif
 
     end
   end

@@ -67,6 +67,8 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 5    55b8406     route     +0.38     0         3.78      0         0      56,646
 6    55b8406     route     -18.53    -21.11    5.33      0         0      56,661
 7    fe86aba     eco       +12.05    0         9.81      0         0      56,670
+8    fe86aba     route     -14.64    -14.64    0.63      0         0      56,642
+8    fe86aba     eco       +24.34    0         0.63      0         0      56,644
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 3 were made on 2026-12-24, runs 4 to 6 on 2026-12-25. Hold is
@@ -82,5 +84,7 @@ records are ``top_01_first_placement.rst`` (runs 1 and 2),
 ``top_02_fanout_registers.rst`` (run 3), ``top_03_wide_spine.rst`` (run
 4), ``top_04_south_escape.rst`` (the global route of runs 2 and 4),
 ``top_05_slice_tree_view.rst`` (run 5), ``top_06_production.rst`` (run
-6) and ``top_07_slice_margins_and_eco.rst`` (run 7, on the tree abstract of
-slice run 12, read after its post-route repair and final stage).
+6), ``top_07_slice_margins_and_eco.rst`` (run 7, on the tree abstract of
+slice run 12, read after its post-route repair and final stage) and
+``top_08_slice13_swaps.rst`` (run 8, on the tree abstract of slice run 13,
+read after routing and after its repair stage of threshold swaps).

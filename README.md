@@ -47,20 +47,20 @@ recorded in `runs/`.
 | Slice cells | about 24,000 (estimate) | 33,534 without buffers and ties at synthesis, 39,520 routed, `PARK_DEPTH` = 32 | slice runs 6 and 13 |
 | Spine cells | about 15,000 (estimate) | 15,983 placed | top run 5 |
 | Slice setup and hold, extracted | not negative | +11.63 ps, +6.84 ps (the flow's; sign-off: setup +11.6 ps, hold +26.2 ps at SS) | slice run 13 |
-| Top setup and hold, extracted | not negative | +12.05 ps, +9.81 ps (the flow's, on the slice's tree abstract); run 6 repaired: +9.68 ps, +10.04 ps | top run 7; top run 6 with the repair stage |
-| Flat timing, both levels | not negative | setup -32.54 ps (the slice's own paths, 244 endpoints in four copies), hold +3.45 ps; shift mode passes | `make checks`, top run 7 with slice run 12 |
-| Slice budgets in four contexts | within budget | all 1,156 ports within, at SS and FF | `make checks`, as above |
-| Detailed-routing violations | none | 0 (slice), 0 (top) | slice run 13, top run 7 |
-| Global route overflow | none | 0 (slice), 0 (top) | slice run 13, top run 7 |
-| Insertion delay, slow corner | at most 600 ps | 455.7 ps (flat, every sink) | `make checks`, top run 7 with slice run 12 |
-| Skew over all sinks | at most 100 ps | 50.6 ps slow, 62.6 ps fast (flat, macro pins included) | `make checks`, as above |
-| SLVT share | at most 32% of cells | 8.2% (slice run 13); 9.7% (whole block, top run 7 with slice run 12) | slice run 13's final stage; `make checks` |
-| Scan chains | at most 500 flops | 412 (slice), 489 (spine) | slice run 11, top run 5 |
-| Scan shift through every chain | every chain passes | 12 slice chains and 56 top chains pass | `scripts/scan_shift.sh` on slice run 12 and top run 7 |
+| Top setup and hold, extracted | not negative | +24.34 ps, +0.63 ps (the flow's, after threshold swaps) | top run 8 |
+| Flat timing, both levels | not negative | setup +11.63 ps (SS), hold +0.63 ps (FF), both modes pass | `make checks`, top run 8 with slice run 13 |
+| Slice budgets in four contexts | within budget | 46 misses at SS: px_data outputs of u_slice0 and u_slice2 need up to 4.8 ps of hold from the slice (budget 0); all 1,156 ports within at FF | `make checks`, top run 8 with slice run 13 |
+| Detailed-routing violations | none | 0 (slice), 0 (top) | slice run 13, top run 8 |
+| Global route overflow | none | 0 (slice), 0 (top) | slice run 13, top run 8 |
+| Insertion delay, slow corner | at most 600 ps | 454.4 ps (flat, every sink) | `make checks`, top run 8 with slice run 13 |
+| Skew over all sinks | at most 100 ps | 53.8 ps slow, 60.1 ps fast (flat, macro pins included) | `make checks`, top run 8 with slice run 13 |
+| SLVT share | at most 32% of cells | 8.2% (slice), 7.3% (whole block) | `make checks`, top run 8 with slice run 13 |
+| Scan chains | at most 500 flops | 412 (slice), 489 (spine) | `make checks`, slice run 13 and top run 8 |
+| Scan shift through every chain | every chain passes | 12 slice chains and 56 top chains pass | `scripts/scan_shift.sh` on slice run 13 and top run 8 |
 | Starting utilization | 54% | 53.86% | `make checks`, slice run 10 |
-| Channel between slices | at most 10 um | 6.50 um | top run 6 |
+| Channel between slices | at most 10 um | 6.50 um | `make checks`, top run 8 |
 | Die aspect | about 1.4:1 | 1.37:1 (329.2 x 239.8 um) | top run 6 |
-| Top wires inside slice outlines, M1 to M5 | none (the slice's layers) | 0 pieces deeper than 0.4 um (433 in top run 6) | `scripts/check_slice_margins.py` on top run 7 |
+| Top wires inside slice outlines, M1 to M5 | none (the slice's layers) | 0 pieces deeper than 0.4 um | `scripts/check_slice_margins.py` on top run 8 |
 | Write latency, shader pin to sample store | at most 10 cycles | 6 cycles, every slice and bank | `make check-latency`, RTL |
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.41% VSS (straps every 2.7 um); top 1.68% VDD, 1.96% VSS | whole `signoff run` of slice run 13; `signoff run --only ...ir...` on top run 7 |
 | Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS; top: not reached (top run 7's partial run failed macros, built on the tree abstract) | whole `signoff run` of slice run 13, commit 829bd78; `signoff run --only` on top run 7 |

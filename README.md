@@ -10,9 +10,9 @@ at 1.0 GHz as the top `kewanee_rop`, a soft spine and four mirrored copies of
 the hardened partition `rop_slice`, each slice holding eight register-file
 macros (32 in all).
 
-![Routed kewanee_rop, top run 7](doc/img/kewanee_rop_final.png)
+![Routed kewanee_rop, top run 8](doc/img/kewanee_rop_final.png)
 
-The picture shows the routed top of top run 7 (`make picture-top`): the four
+The picture shows the routed top of top run 8 (`make picture-top`): the four
 slices drawn as their abstracts, obstructed on M1 to M5, the 74.3 um spine
 strip between the pairs and the south strip along the bottom edge. The routed slice of slice
 run 13 is in `doc/img/rop_slice_final.png` (`make picture`).

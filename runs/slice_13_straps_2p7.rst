@@ -162,3 +162,21 @@ for VSS, against 3.5 mV allowed. Gate-level simulation passed 24 of 24,
 line and branch coverage 100%, and the mutant check caught 26 of 30
 mutants in all and 19 of 20 in the control logic. The run wrote the
 slice's row set of ``runs/signoff.csv``.
+
+5. Sign-off on the current RTL
+------------------------------
+
+After the slice's port checks were made to wait for the reset (a
+simulation-only RTL change for the top's gate-level simulation, see top
+run 8's record), the same layout was signed off again with the same
+command. The first of these runs, from 20:43, ended SIGNOFF FAIL on its
+``rtl`` check alone (``yosys-abc exited with -15``): its abc process was
+ended from outside the run, by a command meant for a synthesis that a
+make had started by mistake at the same time. The second, from 21:17,
+ended:
+
+::
+
+  SIGNOFF PASS rop_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with the figures of the first whole run unchanged in ``runs/signoff.csv``.

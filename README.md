@@ -18,13 +18,17 @@ strip between the pairs and the south strip along the bottom edge. The routed sl
 run 13 is in `doc/img/rop_slice_final.png` (`make picture`).
 
 **Status: the slice is signed off; the top is not.** Slice run 13, built
-by the committed flow, passed a whole `signoff` run (SIGNOFF PASS, figures
-in `runs/signoff.csv`): setup +11.6 ps, no router violations, static drop
-0.42%, TT clock-pin slew 29.6 ps. Top run 8 is being built on the tree
-abstract of slice run 13; top run 7 (on slice run 12) is the last routed
-top, and no whole `signoff` run of the top has passed. The open items are
-in `signoff/pending`. The RTL is frozen at commit 5b6cbad, with one
-simulation-only change since (specification, section 11.4).
+by the committed flow, passed a whole `signoff` run on the current RTL
+(SIGNOFF PASS, figures in `runs/signoff.csv`): setup +11.6 ps, no router
+violations, static drop 0.42%, TT clock-pin slew 29.6 ps. Top run 8, built
+on slice run 13's tree abstract, routed clean and meets timing (flat
+setup +11.63 ps, hold +0.63 ps), but its first whole `signoff` run failed
+DRC in its grid's M5-to-M8 via stacks, which needs a rebuilt top, and the
+n-well item, which counts no tap inside the hardened slices (a `tool:` row
+with an own check standing in); the port budget check misses hold at 46
+slice outputs. The open items are in `signoff/pending`. The RTL is frozen
+at commit 5b6cbad, with two simulation-only changes since (specification,
+section 11.4).
 
 ## Targets and results
 
@@ -62,8 +66,8 @@ recorded in `runs/`.
 | Die aspect | about 1.4:1 | 1.37:1 (329.2 x 239.8 um) | top run 6 |
 | Top wires inside slice outlines, M1 to M5 | none (the slice's layers) | 0 pieces deeper than 0.4 um | `scripts/check_slice_margins.py` on top run 8 |
 | Write latency, shader pin to sample store | at most 10 cycles | 6 cycles, every slice and bank | `make check-latency`, RTL |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.41% VSS (straps every 2.7 um); top 1.68% VDD, 1.96% VSS | whole `signoff run` of slice run 13; `signoff run --only ...ir...` on top run 7 |
-| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS; top: not reached (top run 7's partial run failed macros, built on the tree abstract) | whole `signoff run` of slice run 13, commit 829bd78; `signoff run --only` on top run 7 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.41% VSS (straps every 2.7 um); top 1.97% VDD, 2.29% VSS | whole `signoff run` of slice run 13 and of top run 8 |
+| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS; top: SIGNOFF FAIL (drc, lvs wells; gatesim and levels since mended) | whole `signoff run` of slice run 13 (commit 817e4b7 RTL) and of top run 8 |
 
 The slice is above its cell estimate with its sizing parameter at the bottom of
 its range (`PARK_DEPTH` = 32, down from the planned 64). The order state of 256
@@ -86,32 +90,37 @@ was cut or padded to move the count.
   `ROP_ECO_REROUTE=1`; the committed stage swaps threshold voltages alone,
   which sufficed for slice run 13. The top's repair stage now swaps first
   and runs repair_timing only for a negative slack left after the swaps.
-- The slice's detailed route takes about 90 minutes at eight threads, and
-  the top's repair stage about 55 minutes at four, its first router passes
-  costing as much as a full route.
-- Top run 7 was built on the tree abstract of slice run 12 and its stages
-  from the route on were run with the commands of the make rules, because a
-  make from this checkout decides by dates and would rebuild both levels.
-  Its slice obstructions were corrected once by a script outside the flow
-  (the abstract now writes them itself).
+- Top DRC: the first whole run of the top (top run 8) found M6.W.2 (1,368
+  markers, M6 wider than 640 nm) and V6.S.1-2-3 (85,275, V6 cuts closer
+  than 45 nm) in the via stacks that join its M5 strips to its M8 straps.
+  The top's grid needs a wider cut pitch and narrower stacks on those
+  connections, and the top must then be built again from its power grid;
+  that was not done.
+- Top n-wells: sign-off's `lvs` item `wells` reports 2,216 n-wells of the
+  top without a tap, at places inside the slice copies, though the top's
+  GDS holds the slice's cell unchanged and the slice's own run passed the
+  item on it. It stands as a `tool:` row; `scripts/check_slice_wells.py`
+  (in `make checks`) stands in and passes.
+- Port budgets: at SS, 46 `px_data` outputs of u_slice0 and u_slice2 need
+  up to 4.8 ps of hold from the slice against its budget of 0. Flat hold
+  passes (+16.2 ps at SS, +0.63 ps at FF over the whole block) because the
+  slice's clock to output covers it; the top's repair stage adds no hold
+  buffer once hold is positive.
+- The top's repair stage repairs by threshold swaps only when they leave
+  nothing: its round with buffers, sizing and hold buffers left the
+  router at 1,261 violations on top run 8, and a round with repair_design
+  alone stopped the detailed placer on a segmentation fault. Neither cause
+  was found.
+- The slice's detailed route takes about 70 to 90 minutes at eight
+  threads, the top's about 70 at four.
+- The builds of slice run 13 and top run 8 predate the two simulation-only
+  RTL changes, so a make from this checkout would rebuild both levels from
+  synthesis; their netlists do not depend on the changed lines. Top run 8
+  was built by make from synthesis; slice run 13's stages were run with
+  the make rules' commands, from the scan stage of slice run 12.
 - The spine strip is 74.3 um wide because the die aspect sets it. The
   spine's cells fill only about 13% of the strips. A wider and lower slice
   outline would give the aspect with a narrower spine.
-- No whole `signoff` run has passed at either level, and none was made this
-  round: a whole slice run takes about two hours. The last whole slice run
-  (slice run 10) failed gate-level simulation, now passing on the same
-  netlists after the RTL change, the static drop, the TT clock-pin slew and
-  one slew pin, and wrote no record row. A partial run on slice run 12
-  passed the static drop (0.37%), DRC, LVS, power and the constraint checks,
-  and failed slack (-32.5 ps), routing (the two shorts against the register
-  file's LEF obstruction, which the GDS does not hold), the TT clock-pin
-  slew (62.2 ps at 10 pins, with leaves of 24 sinks) and data slew (5 pins
-  at SS, worst 351 ps, and 5 at TT and FF by under 1 ps).
-  A partial run on top run 7 against the routed slice's views passed
-  timing, clocks, structure and crossings, and failed macros because the
-  top was built on the tree abstract; its power (282.8 mW) and static drop
-  (1.68% and 1.96% against 2.5%) passed. The top's DRC, LVS and function
-  checks were not run on the merged GDS.
 - In shift mode OpenSTA passes no clock through an ICG whose test enable is
   held at 1, so the flow's own shift-mode timing leaves the slice registers
   untimed. The flat check holds the scan flops' enables instead.

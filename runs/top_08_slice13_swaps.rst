@@ -180,3 +180,20 @@ The four failures:
 Power was 281.5 mW at TT on the workload and the static drop 1.97% (VDD)
 and 2.29% (VSS) against 2.5%. The run wrote the top's figures to
 ``runs/signoff.csv`` (--record), though it failed.
+
+After the RTL change and the slice's new run, ``signoff run
+signoff/kewanee_rop.toml -D slice_views=build/rop_slice/views --only
+levels,gatesim,lvs -j 4 --out build/signoff/kewanee_rop_part`` (21:51 to
+22:06) gave:
+
+::
+
+  PASS  gatesim      24 of 24 items passed, 238 s
+  OPEN  lvs          6 of 7 items passed, 838 s
+  PASS  levels       1 of 1 items passed, 0 s
+
+with lvs open only on its pending ``wells`` row. ``make checks-bad`` then
+passed with the slice-wells check among its broken inputs ("checks-bad:
+every check failed on its broken input"). A whole run of the top was not
+made again: its DRC alone takes about 100 minutes, and the grid's DRC
+markers need a rebuilt top first.

@@ -147,9 +147,9 @@ branch coverage and the mutant check (`signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants`), the slice flow through placement,
 `signoff run --early` on the placed slice and on the synthesized top, and the
 floorplan check with the two broken inputs that must make it fail.
-A run of `.ci/run` from a fresh clone with an empty HOME passed in 27
-minutes on 2026-12-25 (at commit 147133f) while other runs shared the
-machine (the mutant check alone took 18 minutes), over the 20 minutes
+A run of `.ci/run` from a fresh clone with an empty HOME passed in 25
+minutes on 2026-12-25 (at commit 8fbf537) while a partial sign-off run of
+the top and `make checks-bad` shared the machine, over the 20 minutes
 aimed at.
 
 `make signoff` rebuilds both levels to GDS and their views, runs `signoff` on

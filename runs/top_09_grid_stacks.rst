@@ -172,8 +172,7 @@ samples them). It ended SIGNOFF FAIL:
   break (82,807 markers in 13 such rules, not judged; top run 8: 137,202,
   besides its 86,643 in M6.W.2 and V6.S.1-2-3). The one failed item is the
   pending row ``kewanee_rop:drc`` itself, which nothing failed under; the
-  row is removed. The run was not repeated without it, so no drc PASS has
-  been printed for the top.
+  row is removed. The run below, without the row, printed drc PASS.
 - lvs: ``wells`` again reports 2,216 n-wells without a tap inside the slice
   copies, the same figure as on top run 8 and in a run of ``--only lvs`` on
   top run 8 with signoff 1.6d (2026-12-25, 22:51 to 23:05); the item stays
@@ -184,6 +183,28 @@ samples them). It ended SIGNOFF FAIL:
   against 2.5% (top run 8: 1.97% and 2.29%), so the new straps moved the
   worst drop from VSS to VDD. The run wrote the top's figures to
   ``runs/signoff.csv``.
+
+A second whole run on the same database, after the row was removed
+(``signoff run signoff/kewanee_rop.toml -D slice_views=build/rop_slice/views
+-j 4 --out build/signoff/kewanee_rop``, 2026-12-26, 04:12 to 05:43, beside
+a rebuild of both levels from a fresh clone), ended SIGNOFF OPEN:
+
+::
+
+  PASS  drc          3 of 3 items passed, 5534 s
+  OPEN  lvs          6 of 7 items passed, 1051 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF OPEN kewanee_rop (not signed off): 29 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed as in the first run (lines above), and the
+figures equalled those recorded in ``runs/signoff.csv`` (the ``record``
+check). drc again sampled 159 of the 792 windows (the tool's notes: "the
+deck ran on 159 of the die's 792 windows; --seed draws others", "82807
+markers lie in 13 rules that stock blocks break too, and are not
+judged"); no other seed was run. The one open item is the ``wells`` row
+of ``lvs``, unchanged at 2,216 n-wells; the tool notes in the same check
+that ``rop_slice`` was "traced to their pins, and not checked inside",
+while ``wells`` counts the n-wells inside it.
 
 Slice run 13 was signed off again after the slice's SDC and budget set
 gained the ``px_data`` entry: ``signoff run signoff/rop_slice.toml -j 4

@@ -17,17 +17,18 @@ slices drawn as their abstracts, obstructed on M1 to M5, the 74.3 um spine
 strip between the pairs and the south strip along the bottom edge. The routed slice of slice
 run 13 is in `doc/img/rop_slice_final.png` (`make picture`).
 
-**Status: the slice is signed off; the top is not.** Slice run 13, built
+**Status: the slice is signed off; the top is open on one `tool:` row.**
+Slice run 13, built
 by the committed flow, passed a whole `signoff` run on the current RTL and
 constraints (SIGNOFF PASS, figures in `runs/signoff.csv`): setup +11.6 ps,
 no router violations, static drop 0.42%, TT clock-pin slew 29.6 ps. Top
 run 9, built on slice run 13's tree abstract with a new M8 grid, routed
 clean and meets timing (flat setup +11.63 ps, hold +3.35 ps; sign-off's
-own +22.2 ps and +3.35 ps). Its whole `signoff` run passed every item but
-two: the n-well item of `lvs`, which counts no tap inside the hardened
-slices (a `tool:` row in `signoff/pending`, with an own check standing in),
-and `drc`, whose only failure was that its pending row had nothing left
-to cover; that row is now removed, and DRC has not been run again since.
+own +22.2 ps and +3.35 ps). Its latest whole `signoff` run ended SIGNOFF
+OPEN: 29 checks passed, drc among them, and the only open item is the
+n-well item of `lvs`, which counts no tap inside the hardened slices (a
+`tool:` row in `signoff/pending`, with an own check standing in). The
+top is therefore not signed off.
 The RTL is frozen at commit 5b6cbad, with two simulation-only changes since
 (specification, section 11.4).
 
@@ -68,7 +69,7 @@ recorded in `runs/`.
 | Top wires inside slice outlines, M1 to M5 | none (the slice's layers) | 0 pieces deeper than 0.4 um | `scripts/check_slice_margins.py` on top run 9 |
 | Write latency, shader pin to sample store | at most 10 cycles | 6 cycles, every slice and bank | `make check-latency`, RTL |
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.41% VSS (straps every 2.7 um); top 2.09% VDD, 1.62% VSS (M8 straps 0.5 um every 3.1 um) | whole `signoff run` of slice run 13 and of top run 9 |
-| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS; top: SIGNOFF FAIL, 27 passed, failed only on drc's emptied pending row (no marker beyond a stock block's), lvs open on its `tool:` wells row | whole `signoff run` of slice run 13 (again after the `px_data` budget) and of top run 9 |
+| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS; top: SIGNOFF OPEN, 29 passed, drc included, lvs open on its `tool:` wells row | whole `signoff run` of slice run 13 (again after the `px_data` budget) and the second of top run 9 (2026-12-26) |
 
 The slice is above its cell estimate with its sizing parameter at the bottom of
 its range (`PARK_DEPTH` = 32, down from the planned 64). The order state of 256
@@ -93,10 +94,8 @@ was cut or padded to move the count.
   and runs repair_timing only for a negative slack left after the swaps.
 - Top DRC: top run 8's grid broke M6.W.2 and V6.S.1-2-3 in its M5-to-M8
   via stacks. Top run 9 uses M8 straps of 0.5 um every 3.1 um and stacks
-  of at most six cuts at 78 nm; its sign-off DRC found no marker beyond a
-  stock block's on the 159 windows that the tool samples, and failed only
-  because the pending row had nothing left to cover. A DRC run without the
-  row has not been made.
+  of at most six cuts at 78 nm; its second whole sign-off run passed drc
+  on the 159 of 792 windows that the tool samples (no other seed run).
 - Top n-wells: sign-off's `lvs` item `wells` reports 2,216 n-wells of the
   top without a tap, at places inside the slice copies (top runs 8 and 9,
   and again with signoff 1.6d), though the top's

@@ -12,6 +12,8 @@ CHECKS_SLICE_LEF ?= build/rop_slice/views/rop_slice.lef
 CHECKS_TOP_GDS   ?= build/kewanee_rop/final.gds
 CHECKS_SLICE_GDS ?= build/rop_slice/final.gds
 CHECKS_SLICE_REPORT ?= build/signoff/rop_slice/report.json
+CHECKS_SLICE_ROUTE_DB ?= build/rop_slice/route.odb
+CHECKS_SLICE_ECO_DB   ?= build/rop_slice/eco.odb
 CHECKS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 
 # Flat timing runs are named check, mode and corner. Each loads both
@@ -84,7 +86,9 @@ checks:
 # a 400 ps clock, a slice hold budget of 300 ps, one slice clock gate made
 # twenty times slower, a slice pair 10 um apart, an M3 wire 1 um inside a
 # slice outline, one tap taken out of the slice cell in a copy of the top's
-# GDS, and five extra stages on the shader inputs of an RTL copy.
+# GDS, five extra stages on the shader inputs of an RTL copy, and one
+# stored wire taken out of a copy of the slice's repair database (the
+# wire comparison that the slice's repair stage runs).
 checks-bad:
 	mkdir -p $(CHECKS_BAD)/rtl
 	sed 's/-period 1000 /-period 400 /' constraints/kewanee_rop.func.sdc > $(CHECKS_BAD)/fast_clock.sdc
@@ -138,4 +142,13 @@ checks-bad:
 	  $(CHECKS_BAD)/rtl/kewanee_rop.sv
 	! CHECK_RTL_DIR=$(CHECKS_BAD)/rtl CHECK_WORK=$(CHECKS_BAD)/latency scripts/check_latency.sh > $(CHECKS_BAD)/latency.log 2>&1
 	grep -q 'worst write at edge 11, limit 10' $(CHECKS_BAD)/latency.log
+
+	printf '%s\n' 'read_db $(CHECKS_SLICE_ECO_DB)' \
+	  'foreach net [[ord::get_db_block] getNets] {' \
+	  '  if {[$$net getWire] ne "NULL"} { puts "wire removed: [$$net getName]"; odb::dbWire_destroy [$$net getWire]; break }' \
+	  '}' 'write_db $(CHECKS_BAD)/wire_removed.odb' > $(CHECKS_BAD)/wire_removed.tcl
+	openroad -no_init -exit $(CHECKS_BAD)/wire_removed.tcl
+	! CHECK_REF=$(CHECKS_SLICE_ROUTE_DB) CHECK_DB=$(CHECKS_BAD)/wire_removed.odb \
+	  openroad -no_init -exit scripts/check_eco_wires.tcl > $(CHECKS_BAD)/eco_wires.log 2>&1
+	grep -q '^MISS wire differs: ' $(CHECKS_BAD)/eco_wires.log
 	@echo "checks-bad: every check failed on its broken input"

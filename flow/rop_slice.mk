@@ -82,12 +82,28 @@ $(ROP_SLICE_BUILD)/route.spef: $(ROP_SLICE_BUILD)/route.odb flow/common/extract.
 
 # Timing left over after routing is repaired on the routed database against
 # its extracted parasitics, first by threshold voltage alone, so that no wire
-# moves. When the swaps leave a miss, the stage repairs by sizing and
-# buffering and routes the changed nets again, so it runs with the router's
-# threads.
+# moves. With ROP_ECO_REROUTE=1, a miss left by the swaps is repaired by
+# sizing and buffering and the changed nets are routed again, so the stage
+# runs with the router's eight threads.
+# It runs with the system allocator: under jemalloc, the swap-only session
+# of slice run 14 wrote 14 damaged stored wires of unchanged nets (the final
+# stage's DEF writer then crashed on one), and did so again when repeated,
+# on other nets; with the system allocator the same session left all
+# 40,183 wires equal to the routed database's. The cause was not found.
+# Without the reroute round, scripts/check_eco_wires.tcl then compares every
+# wire with the routed database's, and a difference fails the stage.
+ROP_SLICE_ECO = ROP_BUILD=$(ROP_SLICE_BUILD) openroad -threads 8 -no_init -exit
+
 $(ROP_SLICE_BUILD)/eco.odb: $(ROP_SLICE_BUILD)/route.odb $(ROP_SLICE_BUILD)/route.spef flow/rop_slice/eco.tcl \
-                            flow/common/eco_route.tcl
-	$(ROP_SLICE_ROUTE) -log $(ROP_SLICE_BUILD)/eco.log flow/rop_slice/eco.tcl
+                            flow/common/eco_route.tcl scripts/check_eco_wires.tcl
+	$(ROP_SLICE_ECO) -log $(ROP_SLICE_BUILD)/eco.log flow/rop_slice/eco.tcl
+	if [ "$(ROP_ECO_REROUTE)" = 1 ]; then \
+	  echo "eco wires: not compared, the repair round routes again (ROP_ECO_REROUTE=1)"; \
+	else \
+	  CHECK_REF=$(ROP_SLICE_BUILD)/route.odb CHECK_DB=$(ROP_SLICE_BUILD)/eco.odb \
+	    $(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/eco_wires.log scripts/check_eco_wires.tcl \
+	    || { rm -f $(ROP_SLICE_BUILD)/eco.odb; exit 1; }; \
+	fi
 
 ROP_SLICE_FINAL_SOURCE ?= eco
 

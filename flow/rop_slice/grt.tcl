@@ -49,8 +49,15 @@ global_route -end_incremental -congestion_report_file $build_dir/route_congestio
 
 # The routed and extracted slice read 13 ps worse than global route in
 # slice run 12 (-69.4 against -56.0 ps), so setup is repaired to a margin.
+# Setup repair removes buffers, and nothing repaired slew after it: in
+# slice run 14 one buffer's net grew from 28 loads after the tree to 50 in
+# this stage (its setup repair removed 3 buffers), spread over 33 by 38 um,
+# and its loads read up to 347 ps of slew after routing (19 pins over the
+# 320 ps limit). Slew is therefore repaired again after setup and before
+# hold.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

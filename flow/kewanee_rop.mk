@@ -123,14 +123,18 @@ $(KEWANEE_ROP_BUILD)/route.spef: $(KEWANEE_ROP_BUILD)/route.odb $(KEWANEE_ROP_RO
 	test -s $@
 
 # Setup and slew left over after routing are repaired against the extracted
-# parasitics, and only the changed nets are routed again. The stage's route
+# parasitics, and only the changed nets are routed again. Where the swaps
+# sufficed and nothing was routed again, every stored wire must equal the
+# routed database's (scripts/check_eco_wires.tcl): under jemalloc the
+# slice's swap session once damaged wires of unchanged nets. The stage's route
 # costs as much as a full route in its first passes, so it takes eight
 # threads, pinned so that it repeats exactly.
 KEWANEE_ECO_CORES = 8
 
 $(KEWANEE_ROP_BUILD)/eco.odb: $(KEWANEE_ROP_BUILD)/route.odb $(KEWANEE_ROP_BUILD)/route.spef \
                               $(KEWANEE_ROP_FLOW)/eco.tcl $(KEWANEE_ROP_FLOW)/eco_hold.tcl \
-                              $(KEWANEE_ROP_ROOT)/flow/common/eco_route.tcl $(KEWANEE_ROP_COMMON)
+                              $(KEWANEE_ROP_ROOT)/flow/common/eco_route.tcl $(KEWANEE_ROP_COMMON) \
+                              $(KEWANEE_ROP_ROOT)/scripts/check_eco_wires.tcl
 	cd $(KEWANEE_ROP_ROOT) && LD_PRELOAD=$(KEWANEE_ALLOCATOR) openroad -exit -no_init -threads $(KEWANEE_ECO_CORES) \
 	  -log $(KEWANEE_ROP_BUILD)/logs/eco.log $(KEWANEE_ROP_FLOW)/eco.tcl
 	test -s $@
@@ -138,6 +142,13 @@ $(KEWANEE_ROP_BUILD)/eco.odb: $(KEWANEE_ROP_BUILD)/route.odb $(KEWANEE_ROP_BUILD
 	  cd $(KEWANEE_ROP_ROOT) && openroad -exit -no_init -threads $(KEWANEE_ECO_CORES) \
 	    -log $(KEWANEE_ROP_BUILD)/logs/eco_hold_$$round.log $(KEWANEE_ROP_FLOW)/eco_hold.tcl || exit 1; \
 	done
+	if grep -q 'repair round with reroute left out' $(KEWANEE_ROP_BUILD)/logs/eco.log; then \
+	  cd $(KEWANEE_ROP_ROOT) && CHECK_REF=$(KEWANEE_ROP_BUILD)/route.odb CHECK_DB=$(KEWANEE_ROP_BUILD)/eco.odb \
+	    openroad -exit -no_init -threads $(KEWANEE_CORES) -log $(KEWANEE_ROP_BUILD)/logs/eco_wires.log \
+	    scripts/check_eco_wires.tcl || { rm -f $(KEWANEE_ROP_BUILD)/eco.odb; exit 1; }; \
+	else \
+	  echo "eco wires: not compared, the repair round routed again"; \
+	fi
 
 $(KEWANEE_ROP_BUILD)/final.odb: $(KEWANEE_ROP_BUILD)/eco.odb $(KEWANEE_ROP_FLOW)/final.tcl $(KEWANEE_ROP_COMMON)
 	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/final.log $(KEWANEE_ROP_FLOW)/final.tcl

@@ -30,6 +30,8 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 12   fe86aba     eco       -32.54    -535.80   6.41      0         2      7,581
 13   fe86aba     grt       1.93      0.00      7.01      0         --     --
 13   fe86aba     eco       11.63     0.00      6.84      0         0      7,548
+14   9ace316     grt       9.18      0.00      10.02     0         --     --
+14   9ace316     eco       12.12     0.00      3.06      0         0      7,540
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 6 were made on 2026-12-24, and later runs on 2026-12-25. From
@@ -47,7 +49,10 @@ routing (``slice_11_scan_fix_chain.rst``). Run 12 puts the M5 straps every
 route and after its ECO (``slice_12_denser_straps.rst``). Run 13 puts
 them every 2.7 um, clear of the register files' pins, and passed a whole
 sign-off run (``slice_13_straps_2p7.rst``); two variants of it that were
-taken only to global route are in its record.
+taken only to global route are in its record. Run 14 is the first
+rebuild from a fresh clone, from synthesis on, and ends with 19 slew
+misses on one net; its record, shared with top run 10, is
+``slice_14_top_10_fresh_clone.rst``.
 
 2. Top level
 ------------
@@ -71,6 +76,8 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 8    fe86aba     eco       +24.34    0         0.63      0         0      56,644
 9    fe86aba     route     -25.35    -29.59    -2.95     0         0      --
 9    fe86aba     eco       +32.68    0         0.70      0         0      56,645
+10   9ace316     route     -29.73    -37.64    0.09      0         0      --
+10   9ace316     eco       +21.04    0         2.67      0         0      56,490
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 3 were made on 2026-12-24, runs 4 to 6 on 2026-12-25. Hold is
@@ -93,4 +100,7 @@ read after routing and after its repair stage of threshold swaps) and
 ``top_09_grid_stacks.rst`` (run 9, run 8 from its power grid on, with
 narrow M8 straps and short via stacks, read after routing and after its
 repair stage with hold slowing; the route row of run 9 has no area
-figure, since its stage printed none).
+figure, since its stage printed none). Run 10 is the top rebuilt from a
+fresh clone on slice run 14's tree abstract
+(``slice_14_top_10_fresh_clone.rst``); its route row is read at the start
+of the repair stage, on the extracted route.

@@ -1,0 +1,138 @@
+Slice run 14, top run 10: both levels rebuilt from a fresh clone
+=================================================================
+
+1. What was run
+---------------
+
+The builds of slice run 13 and top run 9 were made stage by stage, from
+databases of earlier runs. To see whether the committed flow rebuilds both
+levels from nothing, main at commit 9ace316 was cloned into an empty folder
+with an empty build folder on 2026-12-26, and the steps of ``make signoff``
+were run there as their make targets:
+``make rop_slice-gds rop_slice-views``, then ``signoff run`` on the slice;
+``make kewanee_rop-final``, started once the slice's global route had
+begun (the top reads only the slice's tree abstract), then
+``make kewanee_rop-gds kewanee_rop-views``, then ``signoff run`` on the
+top. The two levels were overlapped by hand so that the rebuild would fit
+in a working day; ``make signoff`` itself runs them one after the other
+and was not run.
+
+The RTL is that of the freeze with the two simulation-only changes
+(specification, section 11.4). They move source lines, and synthesis gave
+38,515 cells instead of the 38,843 of slice run 12's synthesis, so slice
+run 14 is a new netlist, and top run 10 is built on its tree abstract.
+
+2. Slice run 14
+---------------
+
+Stage times (2026-12-26): synthesis 04:12 to 04:17, floorplan, scan and
+grid to 04:19, placement to 04:31, clock tree to 04:38, tree abstract to
+04:40, global route to 05:01, detailed route to 06:22 (77 minutes at eight
+threads, beside the top's route and a whole sign-off run of top run 9;
+peak 13.7 GB).
+
+Global route: setup +9.18 ps, hold +10.02 ps, no overflow (M2 56.5%,
+M3 58.9%). Detailed route, violations after each pass:
+
+::
+
+  24846 6619 5896 385 21 5 4 4 2 2 ... 2 0
+
+The last two, from pass 9 to pass 41, were one short on M4 between
+``u_store.g_bank[0].g_half[1].u_store.rd_data[34]`` and the register
+file's own VSS rail and obstruction, 0.05 to 0.14 um inside the macro's
+east (pin) edge, (route_drc.rpt of passes 10 to 50):
+
+::
+
+  violation type: Short
+    srcs: net:VSS net:u_store.g_bank\[0\].g_half\[1\].u_store.rd_data\[34\]
+    bbox = (27.4450, 78.3840) - (27.5360, 78.4080) on Layer M4
+
+This is the macro and the place of slice run 12's two shorts; pass 42
+cleared it, and the route ended with no violation. The register file's
+M4 pins lie 24 nm from its M4 rails in the same rows, so any M4 access
+that reaches into the macro shorts; the nearest M5 straps were 0.96 um
+east of the pins, so a strap near the pins, suspected in slice run 12,
+was not the cause here.
+
+Repair stage: the extracted route read setup -30.30 ps; 1,828 cells were
+swapped to SLVT in three rounds (+12.12 ps), one slew driver more; 19 slew
+misses remained, and hold was +2.86 ps.
+
+2.1 A damaged database
+~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage then stopped in its DEF writer:
+
+::
+
+  Signal 11 received
+   2# odb::dbTechLayer::getName[abi:cxx11]() const
+   3# odb::DefOut::Impl::writeWire(odb::dbWire*)
+  make: *** [flow/rop_slice.mk:95: build/rop_slice/final.odb] Segmentation fault
+
+``route.odb`` wrote its DEF; ``eco.odb`` did not. Reading every stored wire
+of ``eco.odb`` stopped at ``net4700``, a net that the stage did not touch:
+opcodes 72 to 100 of its 356 held pointers and the bytes of the text
+"direction", "==" and "output", the words of the pin filter in the slew
+round (``get_pins ... -filter "direction == output"``). Something in the
+session had freed the wire's storage while the wire still held it, and
+jemalloc, which the stage preloaded with the router's command, handed it
+to the filter.
+
+The stage was run again twice on the same inputs in a scratch folder, with
+jemalloc and with the system allocator, eight threads each. Both printed
+the same swaps and figures. Compared wire by wire with ``route.odb`` (the
+comparison that is now ``scripts/check_eco_wires.tcl``):
+
+=====================  ===========================================
+Allocator              Stored wires against route.odb
+=====================  ===========================================
+jemalloc               14 of 40,183 differ (the walk stops at
+                       net4596, another net)
+system                 all 40,183 equal
+=====================  ===========================================
+
+The same comparison passes on slice run 13 (40,396 wires), top run 9
+(20,639) and top run 10 (21,131). The cause was not found. The slice's
+repair stage now runs with the system allocator, and its rule compares
+every wire with ``route.odb`` after it (unless the reroute round runs)
+and fails the stage on a difference; the top's rule does the same when
+its repair round did not route. The comparison fails on the jemalloc
+database (14 wires) and, in ``make checks-bad``, on a copy of the slice's
+repair database with one wire removed. The system-allocator database of
+the scratch folder (the same command as the changed rule) was taken into
+the rebuild, and the build went on from the final stage.
+
+2.2 Slew
+~~~~~~~~
+
+The final stage read setup +12.12 ps, hold +3.06 ps, 39,307 cells, SLVT
+7.8%, and 19 pins over the 320 ps slew limit at SS (up to 347.42 ps), all
+loads of one net, ``net6506``: 50 OR3 inputs over 33 by 38 um, driven by
+a BUFx5 (already SLVT). The net had 28 loads after the clock tree and 50
+after the global-route stage, whose setup repair removed three buffers;
+the stage's slew repair (20% margin) runs before its setup repair and not
+after it. The global-route stage now repairs slew again after setup repair
+and before hold repair; slice run 15 runs it.
+
+Sign-off of slice run 14 was started, but the kernel stopped it for lack
+of memory while the top's sign-off ran beside it (its python process
+held 13 GB, with three Yosys processes of the top's run at 14, 10 and
+3.5 GB). It had passed lvs (7 of 7), grid and ir by then.
+
+3. Top run 10
+-------------
+
+Stage times: synthesis 04:39 to 04:42, floorplan to placement 04:55,
+clock tree 04:58, global route 05:00, detailed route to 06:17 (75.5
+minutes at four threads, peak 14.6 GB; violations 6,349, 1,041, 678, 1,
+0), repair stage to 06:25, final 06:26, GDS and views 07:07 to 07:09.
+
+The extracted route read setup -29.73 ps, hold +0.09 ps. The repair stage
+swapped 13 cells to SLVT for setup and 24 slew drivers, and slowed four
+cells in two hold rounds (setup +13.54 ps, hold +2.67 ps in the session);
+the three fresh hold rounds found hold at +2.67 ps and nothing below the
+2 ps target. The final stage read setup +21.04 ps, hold +2.67 ps, design
+area 56,490 um2.

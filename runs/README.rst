@@ -32,6 +32,8 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 13   fe86aba     eco       11.63     0.00      6.84      0         0      7,548
 14   9ace316     grt       9.18      0.00      10.02     0         --     --
 14   9ace316     eco       12.12     0.00      3.06      0         0      7,540
+15   9ace316     grt       9.18      0.00      10.02     0         --     --
+15   9ace316     eco       12.04     0.00      3.75      0         0      7,540
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 6 were made on 2026-12-24, and later runs on 2026-12-25. From
@@ -52,7 +54,9 @@ sign-off run (``slice_13_straps_2p7.rst``); two variants of it that were
 taken only to global route are in its record. Run 14 is the first
 rebuild from a fresh clone, from synthesis on, and ends with 19 slew
 misses on one net; its record, shared with top run 10, is
-``slice_14_top_10_fresh_clone.rst``.
+``slice_14_top_10_fresh_clone.rst``. Run 15 is run 14 from its global
+route on, with the repair stage on the system allocator and slew repaired
+again after setup in the global-route stage; it shares that record.
 
 2. Top level
 ------------

@@ -136,3 +136,36 @@ cells in two hold rounds (setup +13.54 ps, hold +2.67 ps in the session);
 the three fresh hold rounds found hold at +2.67 ps and nothing below the
 2 ps target. The final stage read setup +21.04 ps, hold +2.67 ps, design
 area 56,490 um2.
+
+4. Slice run 15
+---------------
+
+Slice run 15 is slice run 14 from its global-route stage on, with the two
+changes of section 2 (commits cbe21c7 and 74cecaf): a second clone, at
+74cecaf, took slice run 14's databases up to the clock tree (the stages
+before global route are unchanged, so the top's tree abstract is too)
+and ran ``make rop_slice-gds rop_slice-views`` from global route on
+(2026-12-26, 07:07 to 09:07).
+
+The global-route stage's second slew repair found one violation and put
+two buffers on that net; the stage ended at setup +9.18 ps, hold
++10.02 ps, no overflow. Detailed route took 81 minutes at eight threads
+(peak 13.7 GB), beside top run 10's sign-off run:
+
+::
+
+  24378 6679 5858 355 37 7 7 2 2 ... 2 0
+
+The two violations of passes 8 to 41 were again the M4 short of
+``rd_data[34]`` at the same register file's pin edge; pass 42 cleared
+it. The repair stage, now with the system allocator, read setup
+-34.05 ps on the extracted route, swapped 1,738 cells to SLVT in five
+rounds and left no slew miss; the wire comparison passed:
+
+::
+
+  check_eco_wires PASS: 40185 wires equal the routed database (0 nets removed)
+
+The final stage read setup +12.04 ps, hold +3.75 ps, no slew miss,
+39,309 cells, SLVT 7.5%, design area 7,540 um2. Top run 10's GDS and
+views were then made again with slice run 15's GDS (09:07 to 09:10).

@@ -116,13 +116,22 @@ was cut or padded to move the count.
   +3.35 ps in flat timing.
 - The slice's detailed route takes about 70 to 90 minutes at eight
   threads, the top's about 70 at four.
-- The builds of slice run 13 and top run 9 predate the two simulation-only
-  RTL changes and the slice's `px_data` output constraint, so a make from
-  this checkout would rebuild both levels from synthesis; their netlists
-  do not depend on the changed lines, and slice run 13 passed sign-off
-  under the new constraint. Top run 8 was built by make from synthesis;
-  top run 9's stages were run with the make rules' commands from top run
-  8's scan database, and slice run 13's from the scan stage of slice run 12.
+- The builds of slice run 13 and top run 9 were made stage by stage
+  from earlier runs' databases (top run 8 was built by make from
+  synthesis; top run 9's stages were run with the make rules' commands
+  from top run 8's scan database, and slice run 13's from the scan stage
+  of slice run 12). A rebuild of both levels from a fresh clone at commit
+  9ace316 (slice run 14, top run 10; `runs/slice_14_top_10_fresh_clone.rst`)
+  ran the steps of `make signoff` as make targets, the two levels
+  overlapped by hand; `make signoff` itself, which runs them in turn, has
+  not been run. The rebuild found two faults of the slice flow, both now
+  changed: the repair stage under jemalloc damaged 14 stored wires of
+  unchanged nets (the stage now runs with the system allocator, and every
+  wire is compared with the routed database after it), and the
+  global-route stage's setup repair merged one net to 50 loads after its
+  slew repair (19 slew misses after routing; slew is now repaired again
+  after setup). The simulation-only RTL changes moved source lines, and
+  synthesis gave a different netlist (38,515 cells against 38,843).
 - The spine strip is 74.3 um wide because the die aspect sets it. The
   spine's cells fill only about 13% of the strips. A wider and lower slice
   outline would give the aspect with a narrower spine.

@@ -169,3 +169,34 @@ rounds and left no slew miss; the wire comparison passed:
 The final stage read setup +12.04 ps, hold +3.75 ps, no slew miss,
 39,309 cells, SLVT 7.5%, design area 7,540 um2. Top run 10's GDS and
 views were then made again with slice run 15's GDS (09:07 to 09:10).
+
+5. Sign-off
+-----------
+
+Top run 10 with slice run 14's views and GDS: ``signoff run
+signoff/kewanee_rop.toml -D slice_views=build/rop_slice/views -j 4 --out
+build/signoff/kewanee_rop`` in the first clone (2026-12-26, 07:44 to
+09:35), after ``signoff run signoff/rop_slice.toml --only drc,lvs`` on
+slice run 14 (07:31 to 07:44: drc and lvs passed; SIGNOFF PARTIAL), since
+the whole slice run had been stopped by the kernel:
+
+::
+
+  PASS  electrical   13 of 13 items passed, 692 s
+  PASS  slack        30 of 30 items passed, 695 s
+  OPEN  lvs          6 of 7 items passed, 1134 s
+  PASS  gatesim      24 of 24 items passed, 2190 s
+  PASS  drc          3 of 3 items passed, 6275 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail rop_slice: build/signoff/rop_slice/report.json says PARTIAL
+  FAIL  record       17 of 18 items passed, 0 s
+          fail power_mw: 11.294, recorded as 281.45 (within 5.63)
+  SIGNOFF FAIL kewanee_rop (not signed off): 27 passed; failed: levels, record; open: lvs; not applicable: frozen, antenna, rebuilt, faults
+
+Both failures follow from the slice's partial report: ``levels`` wants a
+whole slice run, and the top's power counts each slice with the power of
+the slice's own run, which a partial run does not give (11.29 mW is the
+spine's alone). Every other check passed; sign-off read setup +13.8 ps
+and hold +2.67 ps; drc found no marker beyond stock rules on its 159 of
+792 windows (80,452 stock markers); ``lvs`` is open only on the n-well
+``tool:`` row, as on top run 9.

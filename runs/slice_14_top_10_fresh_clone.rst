@@ -200,3 +200,19 @@ spine's alone). Every other check passed; sign-off read setup +13.8 ps
 and hold +2.67 ps; drc found no marker beyond stock rules on its 159 of
 792 windows (80,452 stock markers); ``lvs`` is open only on the n-well
 ``tool:`` row, as on top run 9.
+
+Slice run 15: ``signoff run signoff/rop_slice.toml -j 4 --out
+build/signoff/rop_slice`` in the second clone (2026-12-26, 09:07 to
+09:49) ended:
+
+::
+
+  SIGNOFF PASS rop_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Sign-off's figures: setup +12.0 ps (SS), hold +3.57 ps (FF; +26.0 ps at
+SS), worst slew 317 ps against 320 ps at SS (``_51448_/B``), static drop
+0.42% (VSS) and 0.42% (VDD), power 67.54 mW, no router violation, 18,453
+stock DRC markers not judged, clock skew 32.9 ps. Its ``record`` check
+found every figure within its tolerance of slice run 13's in
+``runs/signoff.csv`` (17 of 17); the run did not write the file.
+Hold at FF is thinner than slice run 13's (+6.84 ps in the flow).

@@ -215,4 +215,5 @@ SS), worst slew 317 ps against 320 ps at SS (``_51448_/B``), static drop
 stock DRC markers not judged, clock skew 32.9 ps. Its ``record`` check
 found every figure within its tolerance of slice run 13's in
 ``runs/signoff.csv`` (17 of 17); the run did not write the file.
-Hold at FF is thinner than slice run 13's (+6.84 ps in the flow).
+The flow's final hold figure is +3.75 ps, against slice run 13's
++6.84 ps.

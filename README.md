@@ -18,8 +18,7 @@ strip between the pairs and the south strip along the bottom edge. The routed sl
 run 13 is in `doc/img/rop_slice_final.png` (`make picture`).
 
 **Status: the slice is signed off; the top is open on one `tool:` row.**
-Slice run 13, built
-by the committed flow, passed a whole `signoff` run on the current RTL and
+Slice run 13 passed a whole `signoff` run on the current RTL and
 constraints (SIGNOFF PASS, figures in `runs/signoff.csv`): setup +11.6 ps,
 no router violations, static drop 0.42%, TT clock-pin slew 29.6 ps. Top
 run 9, built on slice run 13's tree abstract with a new M8 grid, routed
@@ -29,6 +28,17 @@ OPEN: 29 checks passed, drc among them, and the only open item is the
 n-well item of `lvs`, which counts no tap inside the hardened slices (a
 `tool:` row in `signoff/pending`, with an own check standing in). The
 top is therefore not signed off.
+
+Both levels were then rebuilt from a fresh clone (slice runs 14 and 15,
+top run 10; `runs/slice_14_top_10_fresh_clone.rst`). The rebuild found
+two faults of the slice flow, now changed (a repair session that damaged
+stored wires under jemalloc, and a net merged to 50 loads after the
+global-route stage's slew repair). Slice run 15, with both changes,
+passed a whole `signoff` run (SIGNOFF PASS, 28 passed; setup +12.0 ps,
+hold +3.57 ps). Top run 10 routed clean (flow: setup +21.04 ps, hold
++2.67 ps); its sign-off run on slice run 14 passed 27 checks and failed
+only the two that need the slice's whole run, which the kernel had
+stopped for lack of memory, with `lvs` open on the same `tool:` row.
 The RTL is frozen at commit 5b6cbad, with two simulation-only changes since
 (specification, section 11.4).
 
@@ -69,7 +79,7 @@ recorded in `runs/`.
 | Top wires inside slice outlines, M1 to M5 | none (the slice's layers) | 0 pieces deeper than 0.4 um | `scripts/check_slice_margins.py` on top run 9 |
 | Write latency, shader pin to sample store | at most 10 cycles | 6 cycles, every slice and bank | `make check-latency`, RTL |
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.41% VSS (straps every 2.7 um); top 2.09% VDD, 1.62% VSS (M8 straps 0.5 um every 3.1 um) | whole `signoff run` of slice run 13 and of top run 9 |
-| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS; top: SIGNOFF OPEN, 29 passed, drc included, lvs open on its `tool:` wells row | whole `signoff run` of slice run 13 (again after the `px_data` budget) and the second of top run 9 (2026-12-26) |
+| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS (runs 13 and 15); top: SIGNOFF OPEN, 29 passed, drc included, lvs open on its `tool:` wells row | whole `signoff run` of slice run 13 (again after the `px_data` budget), of slice run 15 (fresh-clone rebuild) and the second of top run 9 (2026-12-26) |
 
 The slice is above its cell estimate with its sizing parameter at the bottom of
 its range (`PARK_DEPTH` = 32, down from the planned 64). The order state of 256

@@ -171,10 +171,9 @@ branch coverage and the mutant check (`signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants`), the slice flow through placement,
 `signoff run --early` on the placed slice and on the synthesized top, and the
 floorplan check with the two broken inputs that must make it fail.
-A run of `.ci/run` from a fresh clone with an empty HOME passed in 24
-minutes on 2026-12-26 (at commit 9447f47) while a whole sign-off run of
-the top and `make checks` shared the machine, over the 20 minutes aimed
-at.
+A run of `.ci/run` from a fresh clone with an empty HOME passed in 28
+minutes on 2026-12-26 (at commit bc6fe8e) while a slice sign-off run and
+then a top sign-off run shared the machine, over the 20 minutes aimed at.
 
 `make signoff` rebuilds both levels to GDS and their views, runs `signoff` on
 the slice and then the top, the project's own checks (`make checks`, with

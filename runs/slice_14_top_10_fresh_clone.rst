@@ -217,3 +217,44 @@ found every figure within its tolerance of slice run 13's in
 ``runs/signoff.csv`` (17 of 17); the run did not write the file.
 The flow's final hold figure is +3.75 ps, against slice run 13's
 +6.84 ps.
+
+6. Top run 10 with slice run 15
+-------------------------------
+
+``make checks`` in the second clone, on top run 10 (GDS and views made
+again with slice run 15's GDS) and slice run 15 (2026-12-26, from 10:13,
+beside the top's sign-off run):
+
+::
+
+  check_flat_timing FAIL (1 misses, slow corner, func mode)
+  check_flat_timing PASS (slow corner, shift mode)
+  check_flat_timing FAIL (1 misses, fast corner, func mode)
+  check_flat_timing FAIL (1 misses, fast corner, shift mode)
+  check_port_budgets PASS (slow corner, func mode)
+  check_port_budgets FAIL (1 misses, fast corner, func mode)
+  check_clock_tree PASS (slow corner, func mode)
+
+- Flat setup at SS misses by 14.05 ps on two spine endpoints
+  (``u_spine.u_rast.g_credit[1].park_count[5]`` and ``[4]``, -14.05 and
+  -1.97 ps); flat hold at FF misses by up to 9.23 ps on 38 endpoints, the
+  worst slice input registers fed from the spine:
+  ``u_spine.u_port3/app_qaddr[2]`` to ``u_slice3/app_qaddr_q[2]``, launch
+  clock 230.2 ps, capture clock 307.9 ps, data path 84.7 ps.
+- The budget set misses at 119 ports at FF (worst ``u_slice0/clk_en``
+  hold share -14.8 ps, ``u_slice0/app_qaddr[3]`` -10.1 ps).
+- Skew at SS is 86.0 ps over all sinks (limit 100 ps; top run 9 with
+  slice run 13: 55.4 ps), insertion 469.2 ps.
+
+Sign-off's own timing of the same pair, which reads the slice through its
+Liberty views, passed (``slack`` 30 of 30, ``corners``, ``electrical``).
+Top run 10 was built and repaired on slice run 14's tree abstract, while
+these checks read slice run 15's routed netlist and parasitics flat. Top
+run 9 on slice run 13's abstract met both checks (section 5 of its
+record), so a top balanced on the tree abstract can land either way on
+the routed slice; the clock-tree path of the abstract was about 30 ps
+longer than the routed slice's view on slice run 13. The pair was not
+repaired: a repair would have to read the routed slice's views or the
+flat netlist, and the flow's repair stage reads the abstract. This pair
+is therefore not a hand-off candidate; top run 9 with slice run 13 stays
+the one that meets the flat checks.

@@ -39,6 +39,11 @@ hold +3.57 ps). Top run 10 routed clean (flow: setup +21.04 ps, hold
 +2.67 ps); its sign-off run on slice run 14 passed 27 checks and failed
 only the two that need the slice's whole run, which the kernel had
 stopped for lack of memory, with `lvs` open on the same `tool:` row.
+With slice run 15 in place, the project's flat checks miss on top run 10
+(setup -14.05 ps, hold -9.23 ps, 119 slice ports outside the budget set
+at FF, skew 86.0 ps), since the top was built on slice run 14's tree
+abstract; that pair was not repaired, and top run 9 with slice run 13
+remains the pair that meets them.
 The RTL is frozen at commit 5b6cbad, with two simulation-only changes since
 (specification, section 11.4).
 
@@ -142,6 +147,16 @@ was cut or padded to move the count.
   slew repair (19 slew misses after routing; slew is now repaired again
   after setup). The simulation-only RTL changes moved source lines, and
   synthesis gave a different netlist (38,515 cells against 38,843).
+- The top is built and repaired on the slice's tree abstract, written
+  before the slice is routed, so that both levels can be routed side by
+  side. On slice run 13 the pair met the flat checks; on the rebuild
+  (top run 10 on slice run 14's abstract, read with slice run 15) it
+  missed them. Building the top's tree and repair on the routed slice's
+  views would serialise the two routes; it has not been tried.
+- The slice's register file `u_store.g_bank[0].g_half[1]` has M4 pins
+  24 nm from its own M4 rails in the same rows; the router held one short
+  there for 33 passes in slice runs 14 and 15 before clearing it, and
+  slice run 12 ended with two.
 - The spine strip is 74.3 um wide because the die aspect sets it. The
   spine's cells fill only about 13% of the strips. A wider and lower slice
   outline would give the aspect with a narrower spine.

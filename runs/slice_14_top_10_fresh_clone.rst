@@ -234,6 +234,17 @@ beside the top's sign-off run):
   check_port_budgets PASS (slow corner, func mode)
   check_port_budgets FAIL (1 misses, fast corner, func mode)
   check_clock_tree PASS (slow corner, func mode)
+  check_clock_tree PASS (fast corner, func mode)
+  check_layout_targets PASS (rop_slice)
+  check_layout_targets PASS (kewanee_rop)
+  check_slice_margins PASS (4 slices)
+  check_slice_wells PASS
+  check_latency PASS: worst write at edge 6 of 10 (RTL simulation, 3 quads, 4 slices)
+
+The run ended at 10:59 with make's error for the failed checks;
+``make scan-shift`` then passed (12 slice chains, longest 412 flops; 56
+top chains, longest 489 flops; the broken netlist failed as planted).
+``make checks-bad`` was not run on this pair.
 
 - Flat setup at SS misses by 14.05 ps on two spine endpoints
   (``u_spine.u_rast.g_credit[1].park_count[5]`` and ``[4]``, -14.05 and
@@ -243,8 +254,9 @@ beside the top's sign-off run):
   clock 230.2 ps, capture clock 307.9 ps, data path 84.7 ps.
 - The budget set misses at 119 ports at FF (worst ``u_slice0/clk_en``
   hold share -14.8 ps, ``u_slice0/app_qaddr[3]`` -10.1 ps).
-- Skew at SS is 86.0 ps over all sinks (limit 100 ps; top run 9 with
-  slice run 13: 55.4 ps), insertion 469.2 ps.
+- Skew is 86.0 ps at SS and 83.9 ps at FF over all sinks (limit
+  100 ps; top run 9 with slice run 13: 55.4 and 59.7 ps), insertion
+  469.2 ps at SS.
 
 Sign-off's own timing of the same pair, which reads the slice through its
 Liberty views, passed (``slack`` 30 of 30, ``corners``, ``electrical``).

@@ -270,3 +270,21 @@ repaired: a repair would have to read the routed slice's views or the
 flat netlist, and the flow's repair stage reads the abstract. This pair
 is therefore not a hand-off candidate; top run 9 with slice run 13 stays
 the one that meets the flat checks.
+
+Whole sign-off of the same pair: ``signoff run signoff/kewanee_rop.toml
+-D slice_views=build/rop_slice/views -j 4 --out build/signoff/kewanee_rop``
+in the second clone (2026-12-26, 10:01 to 11:46):
+
+::
+
+  PASS  slack        30 of 30 items passed, 601 s
+  OPEN  lvs          6 of 7 items passed, 1013 s
+  PASS  ir           2 of 2 items passed, 1847 s
+  PASS  drc          3 of 3 items passed, 6312 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF OPEN kewanee_rop (not signed off): 29 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults
+
+Sign-off read setup +13.8 ps and hold +2.67 ps, power 281.45 mW; the
+only open item is the n-well ``tool:`` row. Sign-off thus passes the pair
+that the project's flat checks above fail.

@@ -39,7 +39,9 @@ hold +3.57 ps). Top run 10 routed clean (flow: setup +21.04 ps, hold
 +2.67 ps); its sign-off run on slice run 14 passed 27 checks and failed
 only the two that need the slice's whole run, which the kernel had
 stopped for lack of memory, with `lvs` open on the same `tool:` row.
-With slice run 15 in place, the project's flat checks miss on top run 10
+With slice run 15 in place, top run 10's whole `signoff` run ended
+SIGNOFF OPEN (29 passed, only the `tool:` row open), but the project's
+flat checks miss on it
 (setup -14.05 ps, hold -9.23 ps, 119 slice ports outside the budget set
 at FF, skew 86.0 ps), since the top was built on slice run 14's tree
 abstract; that pair was not repaired, and top run 9 with slice run 13

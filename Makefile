@@ -13,10 +13,13 @@ SIGNOFF_CORES ?= 4
 
 all: rop_slice-place kewanee_rop-place
 
-# The top is built on the abstract of the slice's clock tree, so that it
-# runs beside the slice's detailed routing. Its sign-off and the flat checks
-# read the views of the routed slice instead.
-ROP_SLICE_VIEWS ?= build/rop_slice/abstract
+# The top is built on the views of the routed slice, which its sign-off and
+# the flat checks read too. Built on the abstract of the slice's clock tree
+# (top run 10), the top was balanced and repaired against a slice tree about
+# 25 ps longer at the slow corner than the routed one, and missed the flat
+# checks with the routed slice. CI builds no routed slice and takes the
+# abstract of the placed slice instead.
+ROP_SLICE_VIEWS ?= build/rop_slice/views
 ROP_SLICE_FINAL_VIEWS := build/rop_slice/views
 
 include flow/rop_slice.mk
@@ -103,7 +106,7 @@ signoff: verdict-clean
 CI_TARGETS := bench coverage mutants early check-floorplan check-floorplan-bad
 
 ci:
-	$(MAKE) --no-print-directory ROP_SLICE_ABSTRACT_SOURCE=place $(CI_TARGETS)
+	$(MAKE) --no-print-directory ROP_SLICE_ABSTRACT_SOURCE=place ROP_SLICE_VIEWS=build/rop_slice/abstract $(CI_TARGETS)
 
 clean:
 	rm -rf build/rop_slice build/kewanee_rop build/signoff build/model

@@ -20,7 +20,7 @@ KEWANEE_ROP_RTL ?= $(KEWANEE_ROP_ROOT)/rtl/rop_pkg.sv \
                    $(filter-out %/rop_pkg.sv %/rop_slice.sv %/rop_icg.sv $(KEWANEE_ROP_ROOT)/rtl/rop_slice_% \
                                 $(KEWANEE_ROP_ROOT)/rtl/rop_rf_%,$(sort $(wildcard $(KEWANEE_ROP_ROOT)/rtl/*.sv)))
 
-ROP_SLICE_VIEWS    ?= $(KEWANEE_ROP_ROOT)/build/rop_slice/abstract
+ROP_SLICE_VIEWS    ?= $(KEWANEE_ROP_ROOT)/build/rop_slice/views
 ROP_SLICE_LEF      ?= $(ROP_SLICE_VIEWS)/rop_slice.lef
 ROP_SLICE_LIB_SLOW ?= $(ROP_SLICE_VIEWS)/rop_slice_slow.lib
 ROP_SLICE_LIB_FAST ?= $(ROP_SLICE_VIEWS)/rop_slice_fast.lib
@@ -93,8 +93,8 @@ $(KEWANEE_ROP_BUILD)/pdn.odb: $(KEWANEE_ROP_BUILD)/scan.odb $(KEWANEE_ROP_FLOW)/
 	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/pdn.log $(KEWANEE_ROP_FLOW)/pdn.tcl
 	test -s $@
 
-# Stages from placement on time the slices through their views, so a new
-# slice abstract starts the flow again from placement.
+# Stages from placement on time the slices through their views, so new
+# slice views start the flow again from placement.
 $(KEWANEE_ROP_BUILD)/place.odb: $(KEWANEE_ROP_BUILD)/pdn.odb $(KEWANEE_ROP_FLOW)/place.tcl $(KEWANEE_ROP_COMMON) \
                                 $(ROP_SLICE_LIB_SLOW) $(ROP_SLICE_LIB_FAST)
 	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/place.log $(KEWANEE_ROP_FLOW)/place.tcl

@@ -137,11 +137,12 @@ $(ROP_SLICE_BUILD)/final.gds: $(ROP_SLICE_BUILD)/final.odb
 # Abstract
 # ----------------------------------------------------------------------------
 
-# Each corner is written in a session of its own. The abstract lets the top
-# start from the clock tree, and the views are the hand-off of the routed
-# slice. The slow session writes the LEF after its Liberty view, and the
-# top's rules take the views as made from the LEF, so the views are touched
-# last: otherwise make counts them out of date and rebuilds the top from
+# Each corner is written in a session of its own. The abstract of the clock
+# tree (or, in CI, of the placement) is for early looks at the top; the
+# views are the hand-off of the routed slice, on which the top is built.
+# The slow session writes the LEF after its Liberty view, and the top's
+# rules take the views as made from the LEF, so the views are touched last:
+# otherwise make counts them out of date and rebuilds the top from
 # synthesis.
 ROP_SLICE_ABSTRACT_SOURCE ?= cts
 
@@ -161,6 +162,7 @@ $(ROP_SLICE_BUILD)/views/rop_slice.lef: $(ROP_SLICE_BUILD)/final.odb flow/rop_sl
 	cp $(ROP_SLICE_BUILD)/final_slow.spef $(ROP_SLICE_BUILD)/views/rop_slice_slow.spef
 	cp $(ROP_SLICE_BUILD)/final_fast.spef $(ROP_SLICE_BUILD)/views/rop_slice_fast.spef
 	cp constraints/rop_slice.func.sdc $(ROP_SLICE_BUILD)/views/rop_slice.sdc
+	touch $(ROP_SLICE_BUILD)/views/rop_slice_*.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan check

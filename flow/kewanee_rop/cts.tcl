@@ -24,6 +24,41 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Slice clock drivers
+# ----------------------------------------------------------------------------
+
+# A slice's clk pin carries about 19 fF of the slice's own wire to its root
+# gate. Top run 10 drove two slices from one buffer across the spine: 139 ps
+# of slew at each pin at the fast corner, and in flat timing the slice
+# registers saw the clock about 16 ps later than the slice's timing view
+# gives, since the view is written with an ideal edge at the pin (of this,
+# about 6 ps is the slew: a fast view written with 139 ps at clk moved
+# app_qaddr[2]'s hold from 84.6 to 90.9 ps). Each slice pin therefore gets a
+# driver of its own, outside the slice next to the pin.
+set driver_gap 0.5
+foreach slice [lsort [lmap cell [get_cells u_slice*] {get_full_name $cell}]] {
+  set inst [$block findInst $slice]
+  set box  [$inst getBBox]
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set width [[[ord::get_db] findMaster $clock_root_buffer] getWidth]
+  set to_west [expr {$pin_x - [$box xMin]}]
+  set to_east [expr {[$box xMax] - $pin_x}]
+  if {$to_east <= $to_west} {
+    set x [expr {[ord::dbu_to_microns [$box xMax]] + $driver_gap}]
+  } else {
+    set x [expr {[ord::dbu_to_microns [expr {[$box xMin] - $width}]] - $driver_gap}]
+  }
+  set y [ord::dbu_to_microns $pin_y]
+  set index [string range $slice end end]
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $slice/clk] \
+    -location [list $x $y] -buffer_name slice_clk_driver_$index
+  set driver [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  $driver rename slice_clk_driver_$index
+  puts [format "slice clock driver %s at (%.2f, %.2f) um" $slice $x $y]
+}
+
 repair_clock_nets
 detailed_placement -max_displacement $legalize_displacement
 

@@ -105,8 +105,16 @@ signoff: verdict-clean
 # or route.
 CI_TARGETS := bench coverage mutants early check-floorplan check-floorplan-bad
 
+# The views' file names are given on the command line too, since this make
+# exports the routed slice's to the sub-make's environment.
+CI_SLICE_VIEWS := build/rop_slice/abstract
+CI_SLICE_NAMES := ROP_SLICE_VIEWS=$(CI_SLICE_VIEWS) ROP_SLICE_LEF=$(CI_SLICE_VIEWS)/rop_slice.lef \
+                  ROP_SLICE_LIB_SLOW=$(CI_SLICE_VIEWS)/rop_slice_slow.lib \
+                  ROP_SLICE_LIB_FAST=$(CI_SLICE_VIEWS)/rop_slice_fast.lib \
+                  ROP_SLICE_LIB_TYPICAL=$(CI_SLICE_VIEWS)/rop_slice_typical.lib
+
 ci:
-	$(MAKE) --no-print-directory ROP_SLICE_ABSTRACT_SOURCE=place ROP_SLICE_VIEWS=build/rop_slice/abstract $(CI_TARGETS)
+	$(MAKE) --no-print-directory ROP_SLICE_ABSTRACT_SOURCE=place $(CI_SLICE_NAMES) $(CI_TARGETS)
 
 clean:
 	rm -rf build/rop_slice build/kewanee_rop build/signoff build/model

@@ -75,6 +75,95 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && !$slew_misses} {
 }
 
 # ----------------------------------------------------------------------------
+# Long nets
+# ----------------------------------------------------------------------------
+
+# A net over the slew limit after the swaps gets one buffer halfway along
+# a Manhattan path from its driver to its farthest load, the path turning
+# once, at the first of the two such points that lies outside every block
+# with a margin. Top run 11: a BUFx16f buffer drove 187 um to one load
+# (wire6904/A, 387 ps at the slow corner against 320 ps) down the spine and
+# along the south strip.
+proc eco_outside_blocks {block x y margin} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin &&
+        $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_split_point {block driver load margin} {
+  lassign $driver x0 y0
+  lassign $load x1 y1
+  set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2}]
+  set sx [expr {$x1 >= $x0 ? 1 : -1}]
+  set sy [expr {$y1 >= $y0 ? 1 : -1}]
+  # Vertical leg first, then horizontal first.
+  set dy [expr {min($half, abs($y1 - $y0))}]
+  set dx [expr {min($half, abs($x1 - $x0))}]
+  set points [list \
+    [list [expr {$x0 + $sx * ($half - $dy)}] [expr {$y0 + $sy * $dy}]] \
+    [list [expr {$x0 + $sx * $dx}] [expr {$y0 + $sy * ($half - $dx)}]]]
+  foreach point $points {
+    if {[eco_outside_blocks $block {*}$point $margin]} {
+      return $point
+    }
+  }
+  return {}
+}
+
+proc eco_split_slew_nets {block buffer} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    set split [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "slew miss on $pin: no such instance"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    lappend nets [$net getName]
+  }
+  set margin [ord::microns_to_dbu 2.0]
+  set count 0
+  foreach name [lsort -unique $nets] {
+    set net    [$block findNet $name]
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      error "slew miss on net $name: no cell drives it"
+    }
+    lassign [$output getAvgXY] found x0 y0
+    set far {}
+    set reach -1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set length [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$length > $reach} {
+        set reach $length
+        set far [list $x $y]
+      }
+    }
+    set point [eco_split_point $block [list $x0 $y0] $far $margin]
+    if {![llength $point]} {
+      error "slew miss on net $name: no point halfway outside the blocks"
+    }
+    lassign $point x y
+    insert_buffer -buffer_cell $buffer -net $name \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_split_$count
+    puts [format "split net %s (%.1f um to its farthest load) at (%.2f, %.2f) um" $name \
+      [ord::dbu_to_microns $reach] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr count
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -88,14 +177,15 @@ global_route -start_incremental
 # on the slice it damaged a stored wire. (A make of this stage on top run 8
 # with repair_timing in every round also ended on a segmentation fault, with
 # nothing in its log after the start; where was not found.) repair_design
-# runs only for slew misses that the swaps left: on top run 9, entered for
-# hold alone with no slew miss, it stopped on a segmentation fault in
-# odb::dbBTerm::getFirstPinLocation, under the Steiner tree of a net that it
-# had picked.
+# is not run here: on top run 9 it stopped on a segmentation fault in
+# odb::dbBTerm::getFirstPinLocation, and on top run 11, entered for the one
+# slew miss that the swaps left, on an assertion in
+# sta::Table::findValueOrder2 (an index out of range) after EST-0027.
+# A net that the swaps leave over the slew limit is split instead.
 report_checks -path_delay min -corner fast -group_path_count 10 \
   > $build_dir/reports/eco_hold_before.rpt
 if {$slew_misses} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  eco_split_slew_nets $block $eco_split_buffer
 }
 if {$worst_setup < 0} {
   repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin

@@ -84,6 +84,10 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && !$slew_misses} {
 # with a margin. Top run 11: a BUFx16f buffer drove 187 um to one load
 # (wire6904/A, 387 ps at the slow corner against 320 ps) down the spine and
 # along the south strip.
+# The buffer has the flavour of the long-wire buffers that placement puts
+# in. (Set here and not in settings.tcl, which every stage reads.)
+set eco_split_buffer BUFx16f_ASAP7_75t_R
+
 proc eco_outside_blocks {block x y margin} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -115,10 +115,6 @@ set eco_hold_swap_target       2.0
 set eco_hold_swap_setup_floor 40.0
 set eco_route_retries  3
 
-# Buffer that splits a net left over the slew limit after the swaps (the
-# flavour of the long-wire buffers that placement puts in).
-set eco_split_buffer   BUFx16f_ASAP7_75t_R
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

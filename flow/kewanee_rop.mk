@@ -126,16 +126,20 @@ $(KEWANEE_ROP_BUILD)/route.spef: $(KEWANEE_ROP_BUILD)/route.odb $(KEWANEE_ROP_RO
 # parasitics, and only the changed nets are routed again. Where the swaps
 # sufficed and nothing was routed again, every stored wire must equal the
 # routed database's (scripts/check_eco_wires.tcl): under jemalloc the
-# slice's swap session once damaged wires of unchanged nets. The stage's route
-# costs as much as a full route in its first passes, so it takes eight
-# threads, pinned so that it repeats exactly.
+# slice's swap session once damaged wires of unchanged nets. The stage runs
+# with the system allocator, as the slice's does: on top run 11 under
+# jemalloc, its detailed route stopped on a segmentation fault while reading
+# a stored wire (dbTechLayer::getName in Parser::updateNetRouting), after
+# the swaps and one split net. The stage's route costs as much as a full
+# route in its first passes, so it takes eight threads, pinned so that it
+# repeats exactly.
 KEWANEE_ECO_CORES = 8
 
 $(KEWANEE_ROP_BUILD)/eco.odb: $(KEWANEE_ROP_BUILD)/route.odb $(KEWANEE_ROP_BUILD)/route.spef \
                               $(KEWANEE_ROP_FLOW)/eco.tcl $(KEWANEE_ROP_FLOW)/eco_hold.tcl \
                               $(KEWANEE_ROP_ROOT)/flow/common/eco_route.tcl $(KEWANEE_ROP_COMMON) \
                               $(KEWANEE_ROP_ROOT)/scripts/check_eco_wires.tcl
-	cd $(KEWANEE_ROP_ROOT) && LD_PRELOAD=$(KEWANEE_ALLOCATOR) openroad -exit -no_init -threads $(KEWANEE_ECO_CORES) \
+	cd $(KEWANEE_ROP_ROOT) && openroad -exit -no_init -threads $(KEWANEE_ECO_CORES) \
 	  -log $(KEWANEE_ROP_BUILD)/logs/eco.log $(KEWANEE_ROP_FLOW)/eco.tcl
 	test -s $@
 	for round in 1 2 3; do \

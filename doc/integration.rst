@@ -95,5 +95,14 @@ Flat timing results    both levels                     once the flow reaches rou
 =====================  ==============================  ==================================
 
 Each built view exists only once the flow has produced it, and none is
-recorded in this document. The block is not signed off until ``signoff``
+recorded in this document.
+
+The slice's Liberty views are written with an ideal edge at its ``clk``
+pin, which carries about 19 fF of the slice's own wire to its clock gate.
+They hold for a ``clk`` driven from a buffer next to the pin: the top gives
+each slice its own driver there, with 17 to 20 ps of slew at the fast
+corner (top run 11). Driven from afar, the slice's registers see the clock
+later than the views give; one buffer for two slices with 139 ps of slew
+put them 16 ps later in flat timing (top run 10), so the views' hold
+constraints on the slice's inputs would be too small. The block is not signed off until ``signoff``
 passes at both levels.

@@ -82,6 +82,8 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 9    fe86aba     eco       +32.68    0         0.70      0         0      56,645
 10   9ace316     route     -29.73    -37.64    0.09      0         0      --
 10   9ace316     eco       +21.04    0         2.67      0         0      56,490
+11   a4992bd     route     -18.98    -35.29    0.27      0         0      --
+11   a4992bd     eco       +14.04    0         4.31      0         0      56,434
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 3 were made on 2026-12-24, runs 4 to 6 on 2026-12-25. Hold is
@@ -107,4 +109,7 @@ repair stage with hold slowing; the route row of run 9 has no area
 figure, since its stage printed none). Run 10 is the top rebuilt from a
 fresh clone on slice run 14's tree abstract
 (``slice_14_top_10_fresh_clone.rst``); its route row is read at the start
-of the repair stage, on the extracted route.
+of the repair stage, on the extracted route. Run 11 is the top built by
+make from synthesis on the routed views of slice run 15, with a clock
+driver at each slice's pin (``top_11_slice_views_drivers.rst``), read the
+same way as run 10.

@@ -114,8 +114,8 @@ was cut or padded to move the count.
   of at most six cuts at 78 nm; its second whole sign-off run passed drc
   on the 159 of 792 windows that the tool samples (no other seed run).
 - Top n-wells: sign-off's `lvs` item `wells` reports 2,216 n-wells of the
-  top without a tap, at places inside the slice copies (top runs 8 and 9,
-  and again with signoff 1.6d), though the top's
+  top without a tap, at places inside the slice copies (top runs 8, 9 and
+  10, with signoff 1.6d again on top run 9 on 2026-12-26), though the top's
   GDS holds the slice's cell unchanged and the slice's own run passed the
   item on it. It stands as a `tool:` row; `scripts/check_slice_wells.py`
   (in `make checks`) stands in and passes.
@@ -127,10 +127,15 @@ was cut or padded to move the count.
   +3.31 ps in the session, -0.56 ps in the final stage, +0.70 ps after one
   fresh round). Its round with buffers, sizing and hold buffers left the
   router at 1,261 violations on top run 8; repair_design stopped the
-  detailed placer on top run 8 and itself on top run 9 (segmentation
-  faults, causes not found), so it now runs only for slew misses that the
-  swaps leave. Hold at the fast corner is thin: +0.70 ps in the flow,
-  +3.35 ps in flat timing.
+  detailed placer on top run 8, and itself on top runs 9 (segmentation
+  fault) and 11 (assertion in `sta::Table::findValueOrder2`), causes not
+  found. A net that the swaps leave over the slew limit is now split by one
+  buffer halfway to its farthest load, outside the blocks, and routed
+  again (top run 11: one net, 187 um). Under jemalloc the stage's detailed
+  route stopped on a damaged stored wire on top run 11, so the stage runs
+  with the system allocator (its incremental route then peaked at 19.1 GB
+  and took 38 minutes). repair_timing runs only for a negative slack that
+  the swaps leave.
 - The slice's detailed route takes about 70 to 90 minutes at eight
   threads, the top's about 70 at four.
 - The builds of slice run 13 and top run 9 were made stage by stage
@@ -149,12 +154,21 @@ was cut or padded to move the count.
   slew repair (19 slew misses after routing; slew is now repaired again
   after setup). The simulation-only RTL changes moved source lines, and
   synthesis gave a different netlist (38,515 cells against 38,843).
-- The top is built and repaired on the slice's tree abstract, written
-  before the slice is routed, so that both levels can be routed side by
-  side. On slice run 13 the pair met the flat checks; on the rebuild
-  (top run 10 on slice run 14's abstract, read with slice run 15) it
-  missed them. Building the top's tree and repair on the routed slice's
-  views would serialise the two routes; it has not been tried.
+- The top is built on the routed slice's views from commit 45c3197 on
+  (top run 11); top runs 5 to 10 were built and repaired on the abstract
+  of the slice's clock tree, written before the slice was routed, so that
+  both levels could be routed side by side. On slice run 13 that pair met
+  the flat checks; on the rebuild (top run 10 on slice run 14's abstract,
+  read with slice run 15) it missed them
+  (`runs/top_11_slice_views_drivers.rst`). The two routes now run in turn,
+  as `make signoff` runs them.
+- The slice's timing views are written with an ideal clock edge at clk.
+  Top run 10 drove two slices from one buffer with 139 ps of slew at the
+  pins (fast corner), and flat timing put the slice registers 16 ps later
+  than the views did. From top run 11 on each slice has a clock driver of
+  its own at its pin (17 to 20 ps of slew at the fast corner). The views
+  state no clock transition of their own, and a top that drives clk more
+  slowly than this sees the views' hold constraints too small.
 - The slice's register file `u_store.g_bank[0].g_half[1]` has M4 pins
   24 nm from its own M4 rails in the same rows; the router held one short
   there for 33 passes in slice runs 14 and 15 before clearing it, and

@@ -121,3 +121,103 @@ at the fast corner with 17 to 20 ps of slew (top run 10: 170 to 176 ps,
 139 to 156 ps of slew), read through the slice's fast view on the final
 database and SPEF; the path of section 1 reads +30.00 ps of hold there
 (was +7.05 ps).
+
+3. Project checks
+-----------------
+
+``make checks`` in the same clone on top run 11 and slice run 15
+(2026-12-26, 15:31 to 16:20, beside the top's sign-off run):
+
+::
+
+  flat_timing.func.slow        check_flat_timing PASS (slow corner, func mode)
+  flat_timing.shift.slow       check_flat_timing PASS (slow corner, shift mode)
+  flat_timing.func.fast        check_flat_timing PASS (fast corner, func mode)
+  flat_timing.shift.fast       check_flat_timing PASS (fast corner, shift mode)
+  port_budgets.func.slow       check_port_budgets PASS (slow corner, func mode)
+  port_budgets.func.fast       check_port_budgets PASS (fast corner, func mode)
+  clock_tree.func.slow         check_clock_tree PASS (slow corner, func mode)
+  clock_tree.func.fast         check_clock_tree PASS (fast corner, func mode)
+  layout_targets.rop_slice     check_layout_targets PASS (rop_slice)
+  layout_targets.kewanee_rop   check_layout_targets PASS (kewanee_rop)
+  slice_margins                check_slice_margins PASS (4 slices)
+  slice_wells                  check_slice_wells PASS
+  latency                      check_latency PASS: worst write at edge 6 of 10 (RTL simulation, 3 quads, 4 slices)
+
+=====================================  ==================  ==================
+Figure                                 Top run 10          Top run 11
+                                       with slice run 15   with slice run 15
+=====================================  ==================  ==================
+Flat setup, SS, functional             -14.05 ps           +12.04 ps
+Flat hold, FF, functional              -9.23 ps            +4.31 ps
+Flat hold, SS, functional              --                  +16.06 ps
+Slice ports outside the budget set     0 SS, 119 FF        0 SS, 0 FF
+Tightest port margin (SS, FF)          --                  20.7 ps, 14.9 ps
+Insertion delay, SS                    469.2 ps            438.9 ps
+Skew over all sinks (SS, FF)           86.0 ps, 83.9 ps    51.6 ps, 45.0 ps
+=====================================  ==================  ==================
+
+The flat sessions put the slices' mean register arrival at 374.6 to 376.0
+ps early and 435.4 to 436.9 ps late at the slow corner, the same in all four
+copies. The worst flat hold at the fast corner is now a scan path inside
+the spine (``u_spine.u_omap.outstanding[723]`` to ``[934]``, the scan input,
++4.31 ps, the flow's final figure too), no longer a slice input; the worst
+slice endpoint is ``u_slice0/u_state.valid[228][3]`` (scan input,
++6.57 ps). SLVT is 7.5% of
+the slice's cells, 0.3% of the top's own and 6.7% of the assembled block;
+the longest chains are 412 (slice) and 489 (top) flops.
+
+``make checks-bad`` then passed on the same pair (every check failed on its
+broken input), and ``make scan-shift`` passed (12 slice chains, longest 412
+flops; 56 top chains, longest 489 flops; the broken netlist failed as
+planted).
+
+4. Sign-off
+-----------
+
+``signoff run signoff/kewanee_rop.toml -D slice_views=build/rop_slice/views
+-j 4 --out build/signoff/kewanee_rop`` in the same clone, with slice run
+15's whole run in place (2026-12-26, 15:21 to 17:03):
+
+::
+
+  PASS  electrical   13 of 13 items passed, 338 s
+  PASS  slack        30 of 30 items passed, 339 s
+  PASS  routing      6 of 6 items passed, 1193 s
+  OPEN  lvs          6 of 7 items passed, 1260 s
+  PASS  ir           2 of 2 items passed, 1530 s
+  PASS  gatesim      24 of 24 items passed, 2234 s
+  PASS  mutants      2 of 2 items passed, 4783 s
+  PASS  drc          3 of 3 items passed, 5952 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF OPEN kewanee_rop (not signed off): 29 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults
+
+Sign-off's figures: setup +26.6 ps (SS, functional), hold +4.31 ps (FF),
+clock skew 40.3 ps, port skew 22.9 ps, clock slew 17.5 ps, static drop
+2.13% (14.9 mV) on the worse rail, 281.31 mW (each slice counted with the
+67.54 mW of its own run), 0 router violations, drc on 159 of 792 windows
+with no marker beyond the 13 stock rules (82,383 stock markers). The only
+open item is ``lvs`` ``wells``, the ``tool:`` row: it reported 2,236
+n-wells without a tap inside the slices this time (2,216 with slice run
+13's GDS on top runs 8 and 9); ``scripts/check_slice_wells.py`` passed on
+the same GDS. The ``record`` check compared the figures with the top's row
+in ``runs/signoff.csv``, which still holds top run 9's (written by
+``--record``); this run did not write the file.
+
+The same lvs item was also tried again alone on top run 9 with slice run 13
+(``signoff run ... --only lvs``, 12:14 to 12:27), with signoff 1.6d: open,
+2,216 n-wells, unchanged.
+
+5. Open
+-------
+
+- The top is not signed off: the ``lvs`` ``wells`` ``tool:`` row.
+- The slice's views are written with an ideal edge at clk. With the
+  drivers the gap between them and flat timing is small here (the flat
+  checks and sign-off both pass, and the worst slice input's hold reads
+  +30.00 ps through the view), but the gap left at 17 to 20 ps of slew
+  was not measured path by path.
+- Hold at the fast corner stays thin: +4.31 ps, a scan path inside the
+  spine.
+- ``make signoff`` in one piece from a clean checkout has not been run.

@@ -10,42 +10,39 @@ at 1.0 GHz as the top `kewanee_rop`, a soft spine and four mirrored copies of
 the hardened partition `rop_slice`, each slice holding eight register-file
 macros (32 in all).
 
-![Routed kewanee_rop, top run 9](doc/img/kewanee_rop_final.png)
+![Routed kewanee_rop, top run 11](doc/img/kewanee_rop_final.png)
 
-The picture shows the routed top of top run 9 (`make picture-top`): the four
+The picture shows the routed top of top run 11 (`make picture-top`): the four
 slices drawn as their abstracts, obstructed on M1 to M5, the 74.3 um spine
 strip between the pairs and the south strip along the bottom edge. The routed slice of slice
-run 13 is in `doc/img/rop_slice_final.png` (`make picture`).
+run 15 is in `doc/img/rop_slice_final.png` (`make picture`).
 
 **Status: the slice is signed off; the top is open on one `tool:` row.**
-Slice run 13 passed a whole `signoff` run on the current RTL and
-constraints (SIGNOFF PASS, figures in `runs/signoff.csv`): setup +11.6 ps,
-no router violations, static drop 0.42%, TT clock-pin slew 29.6 ps. Top
-run 9, built on slice run 13's tree abstract with a new M8 grid, routed
-clean and meets timing (flat setup +11.63 ps, hold +3.35 ps; sign-off's
-own +22.2 ps and +3.35 ps). Its latest whole `signoff` run ended SIGNOFF
-OPEN: 29 checks passed, drc among them, and the only open item is the
-n-well item of `lvs`, which counts no tap inside the hardened slices (a
-`tool:` row in `signoff/pending`, with an own check standing in). The
-top is therefore not signed off.
+The pair to hand off is slice run 15 with top run 11, both built from
+fresh clones by the Makefile's stage targets: the slice's stages up to its
+clock tree as slice run 14 in a first clone, the rest in a second, where
+make then built the top from synthesis
+(`runs/slice_14_top_10_fresh_clone.rst`,
+`runs/top_11_slice_views_drivers.rst`). Slice run 15 passed a whole
+`signoff` run (SIGNOFF PASS, 28 passed; setup +12.0 ps, hold +3.57 ps at
+FF, static drop 0.42%, no router violation). Top run 11 is built on slice
+run 15's routed views with a clock driver at each slice's pin; it routed
+clean and meets every project check with slice run 15 (flat setup
++12.04 ps, hold +4.31 ps, every slice port within the budget set, skew
+51.6 ps). Its whole `signoff` run with slice run 15 ended SIGNOFF OPEN:
+29 checks passed, drc among them (setup +26.6 ps, hold +4.31 ps, static
+drop 2.13%, 281.31 mW), and the only open item is the n-well item of
+`lvs`, which counts no tap inside the hardened slices (a `tool:` row in
+`signoff/pending`, with an own check standing in). The top is therefore
+not signed off.
 
-Both levels were then rebuilt from a fresh clone (slice runs 14 and 15,
-top run 10; `runs/slice_14_top_10_fresh_clone.rst`). The rebuild found
-two faults of the slice flow, now changed (a repair session that damaged
-stored wires under jemalloc, and a net merged to 50 loads after the
-global-route stage's slew repair). Slice run 15, with both changes,
-passed a whole `signoff` run (SIGNOFF PASS, 28 passed; setup +12.0 ps,
-hold +3.57 ps). Top run 10 routed clean (flow: setup +21.04 ps, hold
-+2.67 ps); its sign-off run on slice run 14 passed 27 checks and failed
-only the two that need the slice's whole run, which the kernel had
-stopped for lack of memory, with `lvs` open on the same `tool:` row.
-With slice run 15 in place, top run 10's whole `signoff` run ended
-SIGNOFF OPEN (29 passed, only the `tool:` row open), but the project's
-flat checks miss on it
-(setup -14.05 ps, hold -9.23 ps, 119 slice ports outside the budget set
-at FF, skew 86.0 ps), since the top was built on slice run 14's tree
-abstract; that pair was not repaired, and top run 9 with slice run 13
-remains the pair that meets them.
+Top run 10, built before on the abstract of the slice's clock tree, missed
+the flat checks with slice run 15 (setup -14.05 ps, hold -9.23 ps, 119
+slice ports outside the budget set at FF), though sign-off passed its
+timing through the slice's views; top run 11 removes both causes found
+(section 1 of its record). Top run 9 with slice run 13, the earlier pair
+that met the flat checks, was built stage by stage from earlier runs'
+databases.
 The RTL is frozen at commit 5b6cbad, with two simulation-only changes since
 (specification, section 11.4).
 
@@ -67,26 +64,26 @@ recorded in `runs/`.
 | Line and branch coverage | 90% | top 99.75% and 99.67%, slice 100% and 100% | `make coverage-top`, commit fe86aba; slice in the sign-off of slice run 13, commit 829bd78 |
 | Gate-level simulation, slice | every run passes | 24 of 24 | whole `signoff run` of slice run 13, commit 829bd78 |
 | Ordering protocol models | no error | pass, every broken variant fails | `make model`, commit 2b08143 |
-| Slice cells | about 24,000 (estimate) | 33,534 without buffers and ties at synthesis, 39,520 routed, `PARK_DEPTH` = 32 | slice runs 6 and 13 |
+| Slice cells | about 24,000 (estimate) | 33,534 without buffers and ties at synthesis (slice run 6), 39,309 routed (slice run 15), `PARK_DEPTH` = 32 | slice runs 6 and 15 |
 | Spine cells | about 15,000 (estimate) | 15,983 placed | top run 5 |
-| Slice setup and hold, extracted | not negative | +11.63 ps, +6.84 ps (the flow's; sign-off: setup +11.6 ps, hold +26.2 ps at SS) | slice run 13 |
-| Top setup and hold, extracted | not negative | +32.68 ps, +0.70 ps (the flow's final stage, after threshold swaps and hold slowing) | top run 9 |
-| Flat timing, both levels | not negative | setup +11.63 ps (SS), hold +3.35 ps (FF), both modes pass | `make checks`, top run 9 with slice run 13 |
-| Slice budgets in four contexts | within budget | all 1,156 ports within at SS and FF (tightest hold margin 13.6 ps SS, 7.6 ps FF); `px_data` has its own entry, holding 30 ps after the slice's mean register arrival | `make checks`, top run 9 with slice run 13 |
-| Detailed-routing violations | none | 0 (slice), 0 (top) | slice run 13, top run 9 |
-| Global route overflow | none | 0 (slice), 0 (top) | slice run 13, top run 9 |
-| Insertion delay, slow corner | at most 600 ps | 457.4 ps (flat, every sink) | `make checks`, top run 9 with slice run 13 |
-| Skew over all sinks | at most 100 ps | 55.4 ps slow, 59.7 ps fast (flat, macro pins included) | `make checks`, top run 9 with slice run 13 |
-| SLVT share | at most 32% of cells | 8.2% (slice), 7.3% (whole block) | `make checks`, top run 9 with slice run 13 |
-| Scan chains | at most 500 flops | 412 (slice), 489 (spine) | `make checks`, slice run 13 and top run 9 |
-| Scan shift through every chain | every chain passes | 12 slice chains and 56 top chains pass | `scripts/scan_shift.sh` on slice run 13 and top run 9 |
-| Starting utilization | 54% | 53.86% | `make checks`, slice run 10 |
-| Channel between slices | at most 10 um | 6.50 um | `make checks`, top run 9 |
+| Slice setup and hold, extracted | not negative | +12.04 ps, +3.75 ps (the flow's; sign-off: setup +12.0 ps, hold +3.57 ps at FF) | slice run 15 |
+| Top setup and hold, extracted | not negative | +14.04 ps, +4.31 ps (the flow's final stage, after threshold swaps and one split net) | top run 11 |
+| Flat timing, both levels | not negative | setup +12.04 ps (SS), hold +4.31 ps (FF), both modes pass | `make checks`, top run 11 with slice run 15 |
+| Slice budgets in four contexts | within budget | all 1,156 ports within at SS and FF (tightest hold margin 20.7 ps SS, 14.9 ps FF); `px_data` has its own entry, holding 30 ps after the slice's mean register arrival | `make checks`, top run 11 with slice run 15 |
+| Detailed-routing violations | none | 0 (slice), 0 (top) | slice run 15, top run 11 |
+| Global route overflow | none | 0 (slice), 0 (top) | slice run 15, top run 11 |
+| Insertion delay, slow corner | at most 600 ps | 438.9 ps (flat, every sink) | `make checks`, top run 11 with slice run 15 |
+| Skew over all sinks | at most 100 ps | 51.6 ps slow, 45.0 ps fast (flat, macro pins included) | `make checks`, top run 11 with slice run 15 |
+| SLVT share | at most 32% of cells | 7.5% (slice), 6.7% (whole block) | `make checks`, top run 11 with slice run 15 |
+| Scan chains | at most 500 flops | 412 (slice), 489 (spine) | `make checks`, slice run 15 and top run 11 |
+| Scan shift through every chain | every chain passes | 12 slice chains and 56 top chains pass | `make scan-shift` on slice run 15 and top run 11 |
+| Starting utilization | 54% | 53.91% | `make checks`, slice run 15 (synthesis of slice run 14) |
+| Channel between slices | at most 10 um | 6.50 um | `make checks`, top run 11 |
 | Die aspect | about 1.4:1 | 1.37:1 (329.2 x 239.8 um) | top run 6 |
-| Top wires inside slice outlines, M1 to M5 | none (the slice's layers) | 0 pieces deeper than 0.4 um | `scripts/check_slice_margins.py` on top run 9 |
+| Top wires inside slice outlines, M1 to M5 | none (the slice's layers) | 0 pieces deeper than 0.4 um | `scripts/check_slice_margins.py` on top run 11 |
 | Write latency, shader pin to sample store | at most 10 cycles | 6 cycles, every slice and bank | `make check-latency`, RTL |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.41% VSS (straps every 2.7 um); top 2.09% VDD, 1.62% VSS (M8 straps 0.5 um every 3.1 um) | whole `signoff run` of slice run 13 and of top run 9 |
-| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS (runs 13 and 15); top: SIGNOFF OPEN, 29 passed, drc included, lvs open on its `tool:` wells row | whole `signoff run` of slice run 13 (again after the `px_data` budget), of slice run 15 (fresh-clone rebuild) and the second of top run 9 (2026-12-26) |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.42% VSS (straps every 2.7 um); top 2.13% on the worse rail (M8 straps 0.5 um every 3.1 um) | whole `signoff run` of slice run 15 and of top run 11 |
+| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS (runs 13 and 15); top: SIGNOFF OPEN, 29 passed, drc included, lvs open on its `tool:` wells row (top runs 9, 10 and 11) | whole `signoff run` of slice run 15 (fresh-clone rebuild) and of top run 11 with it (2026-12-26, 15:21 to 17:03) |
 
 The slice is above its cell estimate with its sizing parameter at the bottom of
 its range (`PARK_DEPTH` = 32, down from the planned 64). The order state of 256
@@ -145,8 +142,10 @@ was cut or padded to move the count.
   of slice run 12). A rebuild of both levels from a fresh clone at commit
   9ace316 (slice run 14, top run 10; `runs/slice_14_top_10_fresh_clone.rst`)
   ran the steps of `make signoff` as make targets, the two levels
-  overlapped by hand; `make signoff` itself, which runs them in turn, has
-  not been run. The rebuild found two faults of the slice flow, both now
+  overlapped by hand, and top run 11 was then built by make in the second
+  clone; `make signoff` itself, which runs every step in turn (about eight
+  hours now that the top waits for the routed slice), has not been run in
+  one piece. The rebuild found two faults of the slice flow, both now
   changed: the repair stage under jemalloc damaged 14 stored wires of
   unchanged nets (the stage now runs with the system allocator, and every
   wire is compared with the routed database after it), and the

@@ -109,10 +109,15 @@ was cut or padded to move the count.
 - Top DRC: top run 8's grid broke M6.W.2 and V6.S.1-2-3 in its M5-to-M8
   via stacks. Top run 9 uses M8 straps of 0.5 um every 3.1 um and stacks
   of at most six cuts at 78 nm; its second whole sign-off run passed drc
-  on the 159 of 792 windows that the tool samples (no other seed run).
-- Top n-wells: sign-off's `lvs` item `wells` reports 2,216 n-wells of the
-  top without a tap, at places inside the slice copies (top runs 8, 9 and
-  10, with signoff 1.6d again on top run 9 on 2026-12-26), though the top's
+  on the 159 of 792 windows that the tool samples, as did the runs of top
+  runs 10 and 11 (no other seed run).
+- Hold at the fast corner is thin at both levels: +4.31 ps at the top (a
+  scan path inside the spine; top run 11, flow, flat and sign-off alike)
+  and +3.57 ps in the slice's sign-off (slice run 15).
+- Top n-wells: sign-off's `lvs` item `wells` reports n-wells of the top
+  without a tap, at places inside the slice copies (2,216 on top runs 8
+  and 9, with signoff 1.6d again on top run 9 on 2026-12-26; 2,236 on top
+  run 11 with slice run 15's GDS), though the top's
   GDS holds the slice's cell unchanged and the slice's own run passed the
   item on it. It stands as a `tool:` row; `scripts/check_slice_wells.py`
   (in `make checks`) stands in and passes.

@@ -206,9 +206,9 @@ branch coverage and the mutant check (`signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants`), the slice flow through placement,
 `signoff run --early` on the placed slice and on the synthesized top, and the
 floorplan check with the two broken inputs that must make it fail.
-A run of `.ci/run` from a fresh clone with an empty HOME passed in 28
-minutes on 2026-12-26 (at commit bc6fe8e) while a slice sign-off run and
-then a top sign-off run shared the machine, over the 20 minutes aimed at.
+A run of `.ci/run` from a fresh clone with an empty HOME passed in 27
+minutes on 2026-12-26 (at commit e913505) with the machine otherwise idle,
+over the 20 minutes aimed at; the mutant check takes most of it.
 
 `make signoff` rebuilds both levels to GDS and their views, runs `signoff` on
 the slice and then the top, the project's own checks (`make checks`, with

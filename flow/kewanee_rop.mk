@@ -7,6 +7,7 @@ KEWANEE_ROP_BUILD := $(KEWANEE_ROP_ROOT)/build/kewanee_rop
 KEWANEE_ROP_FLOW  := $(KEWANEE_ROP_ROOT)/flow/kewanee_rop
 
 include $(KEWANEE_ROP_ROOT)/flow/common/dont_use.mk
+include $(KEWANEE_ROP_ROOT)/flow/common/stamps.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
 KEWANEE_CORES = 4
@@ -29,8 +30,8 @@ ROP_SLICE_GDS      ?= $(KEWANEE_ROP_ROOT)/build/rop_slice/final.gds
 
 KEWANEE_ROP_SDC    := $(KEWANEE_ROP_ROOT)/constraints/kewanee_rop.func.sdc \
                       $(KEWANEE_ROP_ROOT)/constraints/kewanee_rop.shift.sdc
-KEWANEE_ROP_COMMON := $(KEWANEE_ROP_FLOW)/settings.tcl $(KEWANEE_ROP_FLOW)/load.tcl $(KEWANEE_ROP_FLOW)/query.tcl \
-                      $(KEWANEE_ROP_ROOT)/flow/common/session.tcl $(KEWANEE_ROP_SDC)
+KEWANEE_ROP_COMMON := $(call stamped,$(KEWANEE_ROP_FLOW)/settings.tcl $(KEWANEE_ROP_FLOW)/load.tcl \
+                      $(KEWANEE_ROP_FLOW)/query.tcl $(KEWANEE_ROP_ROOT)/flow/common/session.tcl $(KEWANEE_ROP_SDC))
 
 export KEWANEE_ROP_ROOT KEWANEE_ROP_BUILD KEWANEE_ROP_RTL
 export ROP_SLICE_LEF ROP_SLICE_LIB_SLOW ROP_SLICE_LIB_FAST ROP_SLICE_LIB_TYPICAL
@@ -69,8 +70,8 @@ kewanee_rop-final:     $(KEWANEE_ROP_BUILD)/final.odb
 kewanee_rop-gds:       $(KEWANEE_ROP_BUILD)/final.gds
 kewanee_rop-views:     $(KEWANEE_ROP_BUILD)/views/kewanee_rop.lef
 
-$(KEWANEE_ROP_BUILD)/synth.odb: $(KEWANEE_ROP_RTL) $(KEWANEE_ROP_FLOW)/config.mk \
-                                $(KEWANEE_ROP_ROOT)/flow/common/platform.mk $(KEWANEE_ROP_ROOT)/flow/common/dont_use.mk \
+$(KEWANEE_ROP_BUILD)/synth.odb: $(call stamped,$(KEWANEE_ROP_RTL) $(KEWANEE_ROP_FLOW)/config.mk \
+                                $(KEWANEE_ROP_ROOT)/flow/common/platform.mk $(KEWANEE_ROP_ROOT)/flow/common/dont_use.mk) \
                                 $(ROP_SLICE_LEF) $(ROP_SLICE_LIB_SLOW)
 	mkdir -p $(KEWANEE_ROP_BUILD)/logs
 	rm -rf $(KEWANEE_ROP_BUILD)/orfs
@@ -79,28 +80,29 @@ $(KEWANEE_ROP_BUILD)/synth.odb: $(KEWANEE_ROP_RTL) $(KEWANEE_ROP_FLOW)/config.mk
 	cp $(KEWANEE_ROP_BUILD)/orfs/reports/asap7/kewanee_rop/base/synth_stat.txt $(KEWANEE_ROP_BUILD)/synth_stat.txt
 	cp $(KEWANEE_ROP_BUILD)/orfs/results/asap7/kewanee_rop/base/1_synth.odb $@
 
-$(KEWANEE_ROP_BUILD)/floorplan.odb: $(KEWANEE_ROP_BUILD)/synth.odb $(KEWANEE_ROP_FLOW)/floorplan.tcl \
+$(KEWANEE_ROP_BUILD)/floorplan.odb: $(KEWANEE_ROP_BUILD)/synth.odb $(call stamped,$(KEWANEE_ROP_FLOW)/floorplan.tcl) \
                                     $(KEWANEE_ROP_COMMON) $(ROP_SLICE_LIB_FAST)
 	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/floorplan.log $(KEWANEE_ROP_FLOW)/floorplan.tcl
 	test -s $@
 
-$(KEWANEE_ROP_BUILD)/scan.odb: $(KEWANEE_ROP_BUILD)/floorplan.odb $(KEWANEE_ROP_FLOW)/scan.tcl $(KEWANEE_ROP_FLOW)/guides.tcl \
-                               $(KEWANEE_ROP_ROOT)/flow/scripts/scan_insert.tcl $(KEWANEE_ROP_COMMON)
+$(KEWANEE_ROP_BUILD)/scan.odb: $(KEWANEE_ROP_BUILD)/floorplan.odb $(KEWANEE_ROP_COMMON) \
+                               $(call stamped,$(KEWANEE_ROP_FLOW)/scan.tcl $(KEWANEE_ROP_FLOW)/guides.tcl \
+                               $(KEWANEE_ROP_ROOT)/flow/scripts/scan_insert.tcl)
 	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/scan.log $(KEWANEE_ROP_FLOW)/scan.tcl
 	test -s $@
 
-$(KEWANEE_ROP_BUILD)/pdn.odb: $(KEWANEE_ROP_BUILD)/scan.odb $(KEWANEE_ROP_FLOW)/pdn.tcl $(KEWANEE_ROP_COMMON)
+$(KEWANEE_ROP_BUILD)/pdn.odb: $(KEWANEE_ROP_BUILD)/scan.odb $(call stamped,$(KEWANEE_ROP_FLOW)/pdn.tcl) $(KEWANEE_ROP_COMMON)
 	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/pdn.log $(KEWANEE_ROP_FLOW)/pdn.tcl
 	test -s $@
 
 # Stages from placement on time the slices through their views, so new
 # slice views start the flow again from placement.
-$(KEWANEE_ROP_BUILD)/place.odb: $(KEWANEE_ROP_BUILD)/pdn.odb $(KEWANEE_ROP_FLOW)/place.tcl $(KEWANEE_ROP_COMMON) \
+$(KEWANEE_ROP_BUILD)/place.odb: $(KEWANEE_ROP_BUILD)/pdn.odb $(call stamped,$(KEWANEE_ROP_FLOW)/place.tcl) $(KEWANEE_ROP_COMMON) \
                                 $(ROP_SLICE_LIB_SLOW) $(ROP_SLICE_LIB_FAST)
 	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/place.log $(KEWANEE_ROP_FLOW)/place.tcl
 	test -s $@
 
-$(KEWANEE_ROP_BUILD)/cts.odb: $(KEWANEE_ROP_BUILD)/place.odb $(KEWANEE_ROP_FLOW)/cts.tcl $(KEWANEE_ROP_COMMON)
+$(KEWANEE_ROP_BUILD)/cts.odb: $(KEWANEE_ROP_BUILD)/place.odb $(call stamped,$(KEWANEE_ROP_FLOW)/cts.tcl) $(KEWANEE_ROP_COMMON)
 	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/cts.log $(KEWANEE_ROP_FLOW)/cts.tcl
 	test -s $@
 
@@ -109,14 +111,14 @@ $(KEWANEE_ROP_BUILD)/cts.odb: $(KEWANEE_ROP_BUILD)/place.odb $(KEWANEE_ROP_FLOW)
 # and gave memory back between passes.
 KEWANEE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
-$(KEWANEE_ROP_BUILD)/route.odb: $(KEWANEE_ROP_BUILD)/cts.odb $(KEWANEE_ROP_FLOW)/route.tcl $(KEWANEE_ROP_COMMON)
+$(KEWANEE_ROP_BUILD)/route.odb: $(KEWANEE_ROP_BUILD)/cts.odb $(call stamped,$(KEWANEE_ROP_FLOW)/route.tcl) $(KEWANEE_ROP_COMMON)
 	cd $(KEWANEE_ROP_ROOT) && LD_PRELOAD=$(KEWANEE_ALLOCATOR) openroad -exit -no_init -threads $(KEWANEE_CORES) \
 	  -log $(KEWANEE_ROP_BUILD)/logs/route.log $(KEWANEE_ROP_FLOW)/route.tcl
 	test -s $@
 
 # Extraction drops the router's patches from the database, so the routed
 # database is extracted in a session that writes nothing but the SPEF.
-$(KEWANEE_ROP_BUILD)/route.spef: $(KEWANEE_ROP_BUILD)/route.odb $(KEWANEE_ROP_ROOT)/flow/common/extract.tcl
+$(KEWANEE_ROP_BUILD)/route.spef: $(KEWANEE_ROP_BUILD)/route.odb $(call stamped,$(KEWANEE_ROP_ROOT)/flow/common/extract.tcl)
 	cd $(KEWANEE_ROP_ROOT) && ROP_BUILD=$(KEWANEE_ROP_BUILD) ROP_EXTRACT_SOURCE=route \
 	  openroad -exit -no_init -threads $(KEWANEE_CORES) -log $(KEWANEE_ROP_BUILD)/logs/extract_route.log \
 	  flow/common/extract.tcl
@@ -135,10 +137,9 @@ $(KEWANEE_ROP_BUILD)/route.spef: $(KEWANEE_ROP_BUILD)/route.odb $(KEWANEE_ROP_RO
 # repeats exactly.
 KEWANEE_ECO_CORES = 8
 
-$(KEWANEE_ROP_BUILD)/eco.odb: $(KEWANEE_ROP_BUILD)/route.odb $(KEWANEE_ROP_BUILD)/route.spef \
-                              $(KEWANEE_ROP_FLOW)/eco.tcl $(KEWANEE_ROP_FLOW)/eco_hold.tcl \
-                              $(KEWANEE_ROP_ROOT)/flow/common/eco_route.tcl $(KEWANEE_ROP_COMMON) \
-                              $(KEWANEE_ROP_ROOT)/scripts/check_eco_wires.tcl
+$(KEWANEE_ROP_BUILD)/eco.odb: $(KEWANEE_ROP_BUILD)/route.odb $(KEWANEE_ROP_BUILD)/route.spef $(KEWANEE_ROP_COMMON) \
+                              $(call stamped,$(KEWANEE_ROP_FLOW)/eco.tcl $(KEWANEE_ROP_FLOW)/eco_hold.tcl \
+                              $(KEWANEE_ROP_ROOT)/flow/common/eco_route.tcl $(KEWANEE_ROP_ROOT)/scripts/check_eco_wires.tcl)
 	cd $(KEWANEE_ROP_ROOT) && openroad -exit -no_init -threads $(KEWANEE_ECO_CORES) \
 	  -log $(KEWANEE_ROP_BUILD)/logs/eco.log $(KEWANEE_ROP_FLOW)/eco.tcl
 	test -s $@
@@ -154,7 +155,7 @@ $(KEWANEE_ROP_BUILD)/eco.odb: $(KEWANEE_ROP_BUILD)/route.odb $(KEWANEE_ROP_BUILD
 	  echo "eco wires: not compared, the repair round routed again"; \
 	fi
 
-$(KEWANEE_ROP_BUILD)/final.odb: $(KEWANEE_ROP_BUILD)/eco.odb $(KEWANEE_ROP_FLOW)/final.tcl $(KEWANEE_ROP_COMMON)
+$(KEWANEE_ROP_BUILD)/final.odb: $(KEWANEE_ROP_BUILD)/eco.odb $(call stamped,$(KEWANEE_ROP_FLOW)/final.tcl) $(KEWANEE_ROP_COMMON)
 	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/final.log $(KEWANEE_ROP_FLOW)/final.tcl
 	test -s $@
 
@@ -183,7 +184,7 @@ $(KEWANEE_ROP_BUILD)/final.gds: $(KEWANEE_ROP_BUILD)/final.odb $(ROP_SLICE_GDS)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-$(KEWANEE_ROP_BUILD)/views/kewanee_rop.lef: $(KEWANEE_ROP_BUILD)/final.odb $(KEWANEE_ROP_FLOW)/views.tcl
+$(KEWANEE_ROP_BUILD)/views/kewanee_rop.lef: $(KEWANEE_ROP_BUILD)/final.odb $(call stamped,$(KEWANEE_ROP_FLOW)/views.tcl)
 	mkdir -p $(KEWANEE_ROP_BUILD)/views
 	for corner in slow typical fast; do \
 	  cd $(KEWANEE_ROP_ROOT) && KEWANEE_CORNER=$$corner openroad -exit -no_init -threads $(KEWANEE_CORES) \

@@ -3,13 +3,14 @@
 # ============================================================================
 
 include flow/common/dont_use.mk
+include flow/common/stamps.mk
 
 ROP_SLICE_BUILD    ?= build/rop_slice
 ROP_SLICE_ORFS      = $(abspath $(ROP_SLICE_BUILD))/orfs
 ROP_SLICE_RESULTS   = $(ROP_SLICE_ORFS)/results/asap7/rop_slice/base
 ROP_SLICE_OPENROAD  = ROP_BUILD=$(ROP_SLICE_BUILD) openroad -threads 4 -no_init -exit
 
-ROP_SLICE_SESSION   = flow/common/session.tcl flow/rop_slice/settings.tcl constraints/rop_slice.func.sdc
+ROP_SLICE_SESSION   = $(call stamped,flow/common/session.tcl flow/rop_slice/settings.tcl constraints/rop_slice.func.sdc)
 
 .PHONY: rop_slice-synth rop_slice-floorplan rop_slice-scan rop_slice-pdn rop_slice-place \
         rop_slice-cts rop_slice-grt rop_slice-route rop_slice-eco rop_slice-final rop_slice-gds rop_slice-views \
@@ -38,8 +39,8 @@ ROP_SLICE_SOURCES = rtl/rop_pkg.sv rtl/rop_icg.sv rtl/rop_rf_128x64.sv rtl/rop_r
 # The flow's own Makefile runs its synthesis recipe once for each of two
 # targets when it inherits parallel jobs, and the two runs then corrupt each
 # other's files, so it is called with one job.
-$(ROP_SLICE_BUILD)/synth.odb: $(ROP_SLICE_SOURCES) constraints/rop_slice.func.sdc \
-                              flow/rop_slice/config.mk flow/common/platform.mk flow/common/dont_use.mk
+$(ROP_SLICE_BUILD)/synth.odb: $(call stamped,$(ROP_SLICE_SOURCES) constraints/rop_slice.func.sdc \
+                              flow/rop_slice/config.mk flow/common/platform.mk flow/common/dont_use.mk)
 	mkdir -p $(ROP_SLICE_BUILD)
 	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile synth \
 	  DESIGN_CONFIG=$(CURDIR)/flow/rop_slice/config.mk WORK_HOME=$(ROP_SLICE_ORFS) \
@@ -51,22 +52,22 @@ $(ROP_SLICE_BUILD)/synth.odb: $(ROP_SLICE_SOURCES) constraints/rop_slice.func.sd
 # Own stages
 # ----------------------------------------------------------------------------
 
-$(ROP_SLICE_BUILD)/floorplan.odb: $(ROP_SLICE_BUILD)/synth.odb flow/rop_slice/floorplan.tcl $(ROP_SLICE_SESSION)
+$(ROP_SLICE_BUILD)/floorplan.odb: $(ROP_SLICE_BUILD)/synth.odb $(call stamped,flow/rop_slice/floorplan.tcl) $(ROP_SLICE_SESSION)
 	$(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/floorplan.log flow/rop_slice/floorplan.tcl
 
-$(ROP_SLICE_BUILD)/scan.odb: $(ROP_SLICE_BUILD)/floorplan.odb flow/rop_slice/scan.tcl flow/scripts/scan_insert.tcl
+$(ROP_SLICE_BUILD)/scan.odb: $(ROP_SLICE_BUILD)/floorplan.odb $(call stamped,flow/rop_slice/scan.tcl flow/scripts/scan_insert.tcl)
 	$(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/scan.log flow/rop_slice/scan.tcl
 
-$(ROP_SLICE_BUILD)/pdn.odb: $(ROP_SLICE_BUILD)/scan.odb flow/rop_slice/pdn.tcl
+$(ROP_SLICE_BUILD)/pdn.odb: $(ROP_SLICE_BUILD)/scan.odb $(call stamped,flow/rop_slice/pdn.tcl)
 	$(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/pdn.log flow/rop_slice/pdn.tcl
 
-$(ROP_SLICE_BUILD)/place.odb: $(ROP_SLICE_BUILD)/pdn.odb flow/rop_slice/place.tcl
+$(ROP_SLICE_BUILD)/place.odb: $(ROP_SLICE_BUILD)/pdn.odb $(call stamped,flow/rop_slice/place.tcl)
 	$(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/place.log flow/rop_slice/place.tcl
 
-$(ROP_SLICE_BUILD)/cts.odb: $(ROP_SLICE_BUILD)/place.odb flow/rop_slice/cts.tcl flow/common/clock_groups.tcl
+$(ROP_SLICE_BUILD)/cts.odb: $(ROP_SLICE_BUILD)/place.odb $(call stamped,flow/rop_slice/cts.tcl flow/common/clock_groups.tcl)
 	$(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/cts.log flow/rop_slice/cts.tcl
 
-$(ROP_SLICE_BUILD)/grt.odb: $(ROP_SLICE_BUILD)/cts.odb flow/rop_slice/grt.tcl
+$(ROP_SLICE_BUILD)/grt.odb: $(ROP_SLICE_BUILD)/cts.odb $(call stamped,flow/rop_slice/grt.tcl)
 	$(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/grt.log flow/rop_slice/grt.tcl
 
 # Detailed routing takes eight threads, pinned so that it repeats exactly,
@@ -74,10 +75,10 @@ $(ROP_SLICE_BUILD)/grt.odb: $(ROP_SLICE_BUILD)/cts.odb flow/rop_slice/grt.tcl
 ROP_SLICE_ROUTE = ROP_BUILD=$(ROP_SLICE_BUILD) LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) \
                   openroad -threads 8 -no_init -exit
 
-$(ROP_SLICE_BUILD)/route.odb: $(ROP_SLICE_BUILD)/grt.odb flow/rop_slice/route.tcl
+$(ROP_SLICE_BUILD)/route.odb: $(ROP_SLICE_BUILD)/grt.odb $(call stamped,flow/rop_slice/route.tcl)
 	$(ROP_SLICE_ROUTE) -log $(ROP_SLICE_BUILD)/route.log flow/rop_slice/route.tcl
 
-$(ROP_SLICE_BUILD)/route.spef: $(ROP_SLICE_BUILD)/route.odb flow/common/extract.tcl
+$(ROP_SLICE_BUILD)/route.spef: $(ROP_SLICE_BUILD)/route.odb $(call stamped,flow/common/extract.tcl)
 	ROP_EXTRACT_SOURCE=route $(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/extract_route.log flow/common/extract.tcl
 
 # Timing left over after routing is repaired on the routed database against
@@ -94,8 +95,8 @@ $(ROP_SLICE_BUILD)/route.spef: $(ROP_SLICE_BUILD)/route.odb flow/common/extract.
 # wire with the routed database's, and a difference fails the stage.
 ROP_SLICE_ECO = ROP_BUILD=$(ROP_SLICE_BUILD) openroad -threads 8 -no_init -exit
 
-$(ROP_SLICE_BUILD)/eco.odb: $(ROP_SLICE_BUILD)/route.odb $(ROP_SLICE_BUILD)/route.spef flow/rop_slice/eco.tcl \
-                            flow/common/eco_route.tcl scripts/check_eco_wires.tcl
+$(ROP_SLICE_BUILD)/eco.odb: $(ROP_SLICE_BUILD)/route.odb $(ROP_SLICE_BUILD)/route.spef \
+                            $(call stamped,flow/rop_slice/eco.tcl flow/common/eco_route.tcl scripts/check_eco_wires.tcl)
 	$(ROP_SLICE_ECO) -log $(ROP_SLICE_BUILD)/eco.log flow/rop_slice/eco.tcl
 	if [ "$(ROP_ECO_REROUTE)" = 1 ]; then \
 	  echo "eco wires: not compared, the repair round routes again (ROP_ECO_REROUTE=1)"; \
@@ -107,7 +108,7 @@ $(ROP_SLICE_BUILD)/eco.odb: $(ROP_SLICE_BUILD)/route.odb $(ROP_SLICE_BUILD)/rout
 
 ROP_SLICE_FINAL_SOURCE ?= eco
 
-$(ROP_SLICE_BUILD)/final.odb: $(ROP_SLICE_BUILD)/$(ROP_SLICE_FINAL_SOURCE).odb flow/rop_slice/final.tcl
+$(ROP_SLICE_BUILD)/final.odb: $(ROP_SLICE_BUILD)/$(ROP_SLICE_FINAL_SOURCE).odb $(call stamped,flow/rop_slice/final.tcl)
 	ROP_FINAL_SOURCE=$(ROP_SLICE_FINAL_SOURCE) \
 	  $(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/final.log flow/rop_slice/final.tcl
 
@@ -146,7 +147,7 @@ $(ROP_SLICE_BUILD)/final.gds: $(ROP_SLICE_BUILD)/final.odb
 # synthesis.
 ROP_SLICE_ABSTRACT_SOURCE ?= cts
 
-$(ROP_SLICE_BUILD)/abstract/rop_slice.lef: $(ROP_SLICE_BUILD)/$(ROP_SLICE_ABSTRACT_SOURCE).odb flow/rop_slice/abstract.tcl
+$(ROP_SLICE_BUILD)/abstract/rop_slice.lef: $(ROP_SLICE_BUILD)/$(ROP_SLICE_ABSTRACT_SOURCE).odb $(call stamped,flow/rop_slice/abstract.tcl)
 	for corner in slow typical fast; do \
 	  ROP_CORNER=$$corner ROP_TIMING_VIEW=1 ROP_ABSTRACT_SOURCE=$(ROP_SLICE_ABSTRACT_SOURCE) \
 	  ROP_VIEW_DIR=$(ROP_SLICE_BUILD)/abstract \
@@ -154,7 +155,7 @@ $(ROP_SLICE_BUILD)/abstract/rop_slice.lef: $(ROP_SLICE_BUILD)/$(ROP_SLICE_ABSTRA
 	done
 	touch $(ROP_SLICE_BUILD)/abstract/rop_slice_*.lib
 
-$(ROP_SLICE_BUILD)/views/rop_slice.lef: $(ROP_SLICE_BUILD)/final.odb flow/rop_slice/abstract.tcl
+$(ROP_SLICE_BUILD)/views/rop_slice.lef: $(ROP_SLICE_BUILD)/final.odb $(call stamped,flow/rop_slice/abstract.tcl)
 	for corner in slow typical fast; do \
 	  ROP_CORNER=$$corner ROP_TIMING_VIEW=1 ROP_ABSTRACT_SOURCE=final ROP_VIEW_DIR=$(ROP_SLICE_BUILD)/views \
 	    $(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/views_$$corner.log flow/rop_slice/abstract.tcl || exit 1; \

@@ -108,11 +108,14 @@ $(KEWANEE_ROP_BUILD)/cts.odb: $(KEWANEE_ROP_BUILD)/place.odb $(call stamped,$(KE
 
 # With the default allocator the detailed router grew past 15 GB in its
 # first pass and the kernel stopped it. With jemalloc it peaked at 14.6 GB
-# and gave memory back between passes.
-KEWANEE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+# at four threads and gave memory back between passes. In make signoff the
+# route runs beside the slice's sign-off (four jobs, up to about 13 GB), so
+# it takes ten threads, pinned so that it repeats exactly.
+KEWANEE_ALLOCATOR    ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+KEWANEE_ROUTE_CORES   = 10
 
 $(KEWANEE_ROP_BUILD)/route.odb: $(KEWANEE_ROP_BUILD)/cts.odb $(call stamped,$(KEWANEE_ROP_FLOW)/route.tcl) $(KEWANEE_ROP_COMMON)
-	cd $(KEWANEE_ROP_ROOT) && LD_PRELOAD=$(KEWANEE_ALLOCATOR) openroad -exit -no_init -threads $(KEWANEE_CORES) \
+	cd $(KEWANEE_ROP_ROOT) && LD_PRELOAD=$(KEWANEE_ALLOCATOR) openroad -exit -no_init -threads $(KEWANEE_ROUTE_CORES) \
 	  -log $(KEWANEE_ROP_BUILD)/logs/route.log $(KEWANEE_ROP_FLOW)/route.tcl
 	test -s $@
 

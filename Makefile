@@ -65,12 +65,23 @@ early-top: $(KEWANEE_ROP_BUILD)/synth.v
 # ----------------------------------------------------------------------------
 
 # Every level is rebuilt to GDS and its views, then judged: signoff on the
-# slice before the top, and the project's own scripts. Each step runs to
-# its end whatever the others gave, and the last step prints every verdict
-# and fails unless all of them passed.
-VERDICTS := build/verdicts
+# slice before the top, and the project's own scripts. Steps that do not
+# depend on each other run side by side: the slice's sign-off beside the
+# top's build, and the checks, scan shift and hand-off beside the top's
+# sign-off. The four-state runs read only the RTL and start at once. The two
+# sign-off runs never overlap, because the top's reads the slice's report
+# and the two together once ran the machine out of memory.
+#
+# The top's sign-off spends most of its time on DRC windows, one per job,
+# so it takes six jobs. With four it peaked at 28 GB, in the equivalence
+# proofs at its start.
+VERDICTS          := build/verdicts
+SIGNOFF_JOBS      := 4
+SIGNOFF_TOP_CORES := 6
+SIGNOFF_STEPS     := build-rop_slice signoff-rop_slice build-kewanee_rop signoff-kewanee_rop \
+                     checks scan-shift four-state handoff
 
-.PHONY: signoff views verdict-clean
+.PHONY: signoff views verdict-clean $(addprefix step-,$(SIGNOFF_STEPS))
 
 views: rop_slice-views kewanee_rop-views
 
@@ -78,20 +89,40 @@ verdict-clean:
 	rm -rf $(VERDICTS)
 	mkdir -p $(VERDICTS)
 
-# $(call judged,NAME,COMMAND) runs COMMAND, keeps its log and exit code.
+signoff: verdict-clean
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS))
+	scripts/verdicts.sh $(VERDICTS)
+
+# Step commands
 # The sub-make is named indirectly, so that make -n only lists the steps.
 SUBMAKE = $(MAKE) --no-print-directory
-judged = { $(2); } > $(VERDICTS)/$(1).log 2>&1; echo $$? > $(VERDICTS)/$(1).rc; tail -n 1 $(VERDICTS)/$(1).log
 
-signoff: verdict-clean
-	$(call judged,build-rop_slice,$(SUBMAKE) rop_slice-gds rop_slice-views)
-	$(call judged,signoff-rop_slice,signoff run signoff/rop_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/rop_slice)
-	$(call judged,build-kewanee_rop,$(SUBMAKE) kewanee_rop-gds kewanee_rop-views)
-	$(call judged,signoff-kewanee_rop,signoff run signoff/kewanee_rop.toml -D slice_views=$(ROP_SLICE_FINAL_VIEWS) -j $(SIGNOFF_CORES) --out build/signoff/kewanee_rop)
-	$(call judged,checks,$(SUBMAKE) checks checks-bad)
-	$(call judged,scan-shift,$(SUBMAKE) scan-shift)
-	$(call judged,four-state,$(SUBMAKE) four-state four-state-bad)
-	scripts/verdicts.sh $(VERDICTS)
+step_build-rop_slice     = $(SUBMAKE) rop_slice-gds rop_slice-views
+step_signoff-rop_slice   = signoff run signoff/rop_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/rop_slice
+step_build-kewanee_rop   = $(SUBMAKE) kewanee_rop-gds kewanee_rop-views
+step_signoff-kewanee_rop = signoff run signoff/kewanee_rop.toml -D slice_views=$(ROP_SLICE_FINAL_VIEWS) \
+                           -j $(SIGNOFF_TOP_CORES) --out build/signoff/kewanee_rop
+step_checks              = $(SUBMAKE) -k checks checks-bad
+step_scan-shift          = $(SUBMAKE) scan-shift
+step_four-state          = $(SUBMAKE) four-state four-state-bad
+step_handoff             = $(SUBMAKE) handoff
+
+# Step order
+# A step waits for every step that it names. It runs only if those before
+# the bar passed, and is otherwise recorded as failed without running. The
+# top's sign-off and the checks read the slice's sign-off report whatever
+# its verdict.
+step-build-rop_slice:
+step-signoff-rop_slice:   step-build-rop_slice
+step-build-kewanee_rop:   step-build-rop_slice
+step-signoff-kewanee_rop: step-build-kewanee_rop | step-signoff-rop_slice
+step-checks:              step-build-kewanee_rop | step-signoff-rop_slice
+step-scan-shift:          step-build-kewanee_rop
+step-four-state:
+step-handoff:             step-build-kewanee_rop
+
+$(addprefix step-,$(SIGNOFF_STEPS)): step-%:
+	scripts/step.sh $(VERDICTS) $* "$(patsubst step-%,%,$^)" $(step_$*)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

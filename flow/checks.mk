@@ -86,10 +86,18 @@ checks:
 # a 400 ps clock, a slice hold budget of 300 ps, one slice clock gate made
 # twenty times slower, a slice pair 10 um apart, an M3 wire 1 um inside a
 # slice outline, one tap taken out of the slice cell in a copy of the top's
-# GDS, five extra stages on the shader inputs of an RTL copy, and one
-# stored wire taken out of a copy of the slice's repair database (the
-# wire comparison that the slice's repair stage runs).
+# GDS, five extra stages on the shader inputs of an RTL copy, one stored
+# wire taken out of a copy of the slice's repair database (the wire
+# comparison that the slice's repair stage runs), and the hand-off step
+# left out of a folder of sign-off steps that all passed.
 checks-bad:
+	rm -rf $(CHECKS_BAD)/verdicts
+	for step in build-rop_slice signoff-rop_slice build-kewanee_rop signoff-kewanee_rop checks scan-shift four-state; do \
+	  scripts/step.sh $(CHECKS_BAD)/verdicts $$step "" echo "SIGNOFF PASS" > /dev/null || exit 1; \
+	done
+	! scripts/verdicts.sh $(CHECKS_BAD)/verdicts > $(CHECKS_BAD)/verdicts.log 2>&1
+	grep -q '^handoff .* not run$$' $(CHECKS_BAD)/verdicts.log
+
 	mkdir -p $(CHECKS_BAD)/rtl
 	sed 's/-period 1000 /-period 400 /' constraints/kewanee_rop.func.sdc > $(CHECKS_BAD)/fast_clock.sdc
 	! CHECK_TOP_SDC=$(CHECKS_BAD)/fast_clock.sdc CHECK_REPORTS=$(CHECKS_BAD) \

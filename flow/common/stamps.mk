@@ -2,14 +2,14 @@
 # stamps.mk : content stamps of the flow's source files
 # ============================================================================
 
-ifndef STAMPS
+ifeq ($(origin stamped),undefined)
 STAMPS := build/stamps
 
 # Stages depend on the stamps of their sources instead of the files, so a
 # fresh checkout, whose files all carry new dates, redoes only the stages
 # whose sources changed. The stamps are brought up to date while the
-# makefiles are read, so make -n plans from them too. Products keep their
-# order by date.
+# makefiles are read, which lets make -n plan from them as well. Products
+# keep their order by date.
 STAMP_SOURCES := $(wildcard rtl/*.sv constraints/*.sdc flow/*/*.mk flow/*/*.tcl scripts/*.tcl)
 STAMP_OUTPUT  := $(shell scripts/stamps.sh $(STAMPS) $(STAMP_SOURCES))
 ifneq ($(.SHELLSTATUS),0)

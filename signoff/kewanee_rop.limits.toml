@@ -78,3 +78,11 @@ min = 16.0
 [[goal]]
 figure = "bench_flush_cycles"
 max = 256
+
+# Frozen outline: four slices at 54% starting utilization (4 x 13,480 um2),
+# the spine's cells at 54% (about 5,000 um2), 6 um pair channels and 3 um
+# edge margins (about 4,900 um2), and 10% for the pin strips and the spine's
+# wide buses. A 30 um spine strip gives about 313.6 x 218.2 um (1.44:1).
+[[goal]]
+figure = "die_area_um2"
+max = 70000

@@ -25,3 +25,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Frozen outline: the synthesized cells and macros (6,851 um2 at the freeze
+# netlist) at 54% starting utilization of the core, with the core margins,
+# about 13,480 um2 (for example 138.7 x 97.2 um).
+[[goal]]
+figure = "die_area_um2"
+max = 14000

@@ -2496,7 +2496,12 @@ module kewanee_rop_tb;
       wait_output();
     end
 
-    // Isolated beats to idle slices
+    case_isolated_beats();
+  endtask
+
+  // Isolated beats to idle slices, returned at once and 150 cycles later, so
+  // that each beat meets a closed slice gate
+  task automatic case_isolated_beats();
     shader_policy(1'b0, 1, 1, 1'b1);
     for (int slice = 0; slice < 4; slice++) begin
       tick(200);
@@ -3053,6 +3058,17 @@ module kewanee_rop_tb;
     wait_quiet();
   endtask
 
+  // --------------------------------------------------------------------------
+  // isolated_beat
+  // --------------------------------------------------------------------------
+
+  // Short run for the slice clock enable check, outside the sign-off runs
+  task automatic test_isolated_beat();
+    watchdog_cycles = 10000;
+    start_block(random_color());
+    case_isolated_beats();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -3081,6 +3097,7 @@ module kewanee_rop_tb;
       "apb_reset":       test_apb_reset();
       "reset_sweep":     test_reset_sweep();
       "flush_next_tile": test_flush_next_tile();
+      "isolated_beat":   test_isolated_beat();
       default:           give_up($sformatf("unknown test %s", test_name));
     endcase
 

@@ -35,9 +35,12 @@ $(KEWANEE_ROP_BUILD)/synth.v: $(KEWANEE_ROP_BUILD)/synth.odb ;
 # ----------------------------------------------------------------------------
 
 # Both levels run the top's bench; the slice is tested where it stands.
+# The slice clock enable assertion looks inside the top, which a sign-off
+# bench may not, so its runs are built separately and follow.
 bench:
 	signoff run signoff/kewanee_rop.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_kewanee_rop
 	signoff run signoff/rop_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_rop_slice
+	$(MAKE) --no-print-directory gate-hold gate-hold-bad
 
 mutants:
 	signoff run signoff/kewanee_rop.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants_kewanee_rop

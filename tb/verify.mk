@@ -1,5 +1,5 @@
 # ============================================================================
-# verify.mk : coverage, scan shift and four-state targets
+# verify.mk : coverage, scan shift, four-state and gate-hold targets
 # ============================================================================
 
 # The stage databases are named as the flow fragments name them, so those
@@ -10,7 +10,7 @@ VERIFY_TOP        = $(or $(KEWANEE_ROP_BUILD),build/kewanee_rop)
 SCAN_SHIFT_BUILD ?= build/scan_shift
 
 .PHONY: coverage coverage-slice coverage-top scan-shift scan-shift-slice scan-shift-top scan-shift-bad \
-        four-state-bad
+        four-state-bad gate-hold gate-hold-bad
 
 # ----------------------------------------------------------------------------
 # Coverage
@@ -60,3 +60,26 @@ four-state-bad:
 	grep -q "FOUR_STATE FAIL.*rast_ready" build/four_state_bad.log || \
 	  { cat build/four_state_bad.log; echo "FOUR_STATE FAIL: the injected run failed for another reason"; exit 1; }
 	@echo "four-state-bad: the injected unknown was found"
+
+# ----------------------------------------------------------------------------
+# Slice clock enable assertion
+# ----------------------------------------------------------------------------
+
+GATE_HOLD_BAD ?= build/gate_hold_bad
+
+gate-hold:
+	GATE_HOLD_JOBS=$(VERIFY_CORES) scripts/gate_hold.sh
+
+# On this RTL the gate first closes under an isolated beat at TRAFFIC_HOLD = 2,
+# when the beat's decision stage loses its write edge. Every value from 3 up
+# holds, so the broken copy is built with 2.
+gate-hold-bad:
+	mkdir -p $(GATE_HOLD_BAD)
+	if GATE_HOLD_JOBS=$(VERIFY_CORES) GATE_HOLD_DIR=$(GATE_HOLD_BAD) \
+	   scripts/gate_hold.sh --hold 2 isolated_beat > $(GATE_HOLD_BAD)/run.log 2>&1; then \
+	  cat $(GATE_HOLD_BAD)/run.log; echo "GATE_HOLD FAIL: the short hold passed"; exit 1; \
+	fi
+	grep -q "Assertion failed.*GATE_HOLD FAIL slice" $(GATE_HOLD_BAD)/run.log || \
+	  { cat $(GATE_HOLD_BAD)/run.log; echo "GATE_HOLD FAIL: the short hold failed for another reason"; exit 1; }
+	grep "Assertion failed" $(GATE_HOLD_BAD)/run.log | head -1
+	@echo "gate-hold-bad: the assertion fired"

@@ -40,7 +40,8 @@ $(KEWANEE_ROP_BUILD)/synth.v: $(KEWANEE_ROP_BUILD)/synth.odb ;
 bench:
 	signoff run signoff/kewanee_rop.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_kewanee_rop
 	signoff run signoff/rop_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_rop_slice
-	$(MAKE) --no-print-directory gate-hold gate-hold-bad
+	$(MAKE) --no-print-directory gate-hold
+	$(MAKE) --no-print-directory gate-hold-bad
 
 mutants:
 	signoff run signoff/kewanee_rop.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants_kewanee_rop

@@ -21,6 +21,16 @@ load_wire_model $signal_layers
 set ::clock_tree_built [expr {$source ne "place"}]
 read_sdc constraints/rop_slice.func.sdc
 
+# clk gets the slew that the top's clock driver beside the pin gives it, so
+# that the views' arcs carry it. Largest of slice_clk_driver_0 to 3 on top
+# run 11 at each corner, rounded up (ps).
+set clock_transitions {
+  slow     29.0
+  typical  23.0
+  fast     20.0
+}
+set_input_transition [dict get $clock_transitions $corner] [get_ports clk]
+
 # The top times both modes against this view, so the scan enable is left
 # free and its arcs stay in the model.
 unset_case_analysis [get_ports scan_en]

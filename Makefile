@@ -26,6 +26,7 @@ include flow/rop_slice.mk
 include flow/kewanee_rop.mk
 include tb/verify.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 $(ROP_SLICE_VIEWS)/rop_slice_slow.lib $(ROP_SLICE_VIEWS)/rop_slice_fast.lib: $(ROP_SLICE_VIEWS)/rop_slice.lef ;
 $(KEWANEE_ROP_BUILD)/synth.v: $(KEWANEE_ROP_BUILD)/synth.odb ;

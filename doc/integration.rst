@@ -34,6 +34,62 @@ over with the views. All inputs are captured by registers in the south strip
 or at the north edge beside their pins, and all outputs are driven by
 registers, so the external delays of the interface document apply at the pins.
 
+2.1 Pin order
+-------------
+
+``make handoff`` writes the pin order of the block (``kewanee_rop.pins``)
+and of the slice (``rop_slice.pins``) from the final databases into the
+hand-off folder. Each row gives a signal pin, its direction, the edge it
+lies on, its layer and the offset of its centre from the lower-left corner
+of the outline, which is the placement point in the DEF. The block's pins
+are listed by edge (south, east, north, west) and along each edge by rising
+coordinate. The supply pins are straps across the outline and are not listed.
+
+The slice file lists the master first, its pins in order along its east
+edge, and then each placed copy with the same rows in the same order. All
+copies come from one master, so a pin at offset (x, y) in the master lies
+in a copy at the offset that its orientation gives, with W = 123.984 um and
+H = 108.000 um the master's width and height. Layer and direction do not
+change. The rule is given in the table below.
+
+===========  ============  =====================  =======================
+Orientation  Copy          Offset in the copy     Edge of the slice pins
+===========  ============  =====================  =======================
+R0           ``u_slice0``  (x, y)                 east
+MY           ``u_slice1``  (W - x, y)             west
+MX           ``u_slice2``  (x, H - y)             east
+R180         ``u_slice3``  (W - x, H - y)         west
+===========  ============  =====================  =======================
+
+The mirror in y of MX and R180 reverses the order along the edge, so the
+master's southernmost pin is the northernmost pin of ``u_slice2`` and
+``u_slice3``. ``make handoff`` compares every pin of every copy in the top's
+database with the rule applied to the slice's own database and fails on any
+difference. The excerpt below is taken from slice run 15 with top run 11
+(offsets in um).
+
+==================  ================  ================  ================  ================  ================
+Pin                 Master            ``u_slice0`` R0   ``u_slice1`` MY   ``u_slice2`` MX   ``u_slice3`` R180
+==================  ================  ================  ================  ================  ================
+``app_cov[0]``      east 123.834      east 123.834      west 0.150        east 123.834      west 0.150
+                    4.140             4.140             4.140             103.860           103.860
+``clk``             east 123.834      east 123.834      west 0.150        east 123.834      west 0.150
+                    53.676            53.676            53.676            54.324            54.324
+``sts_written[3]``  east 123.834      east 123.834      west 0.150        east 123.834      west 0.150
+                    95.244            95.244            95.244            12.756            12.756
+==================  ================  ================  ================  ================  ================
+
+The block's own pins are listed the same way, as in the rows below.
+
+===============  =========  =====  =====  ========  ========
+Pin              Direction  Edge   Layer  x (um)    y (um)
+===============  =========  =====  =====  ========  ========
+``clk``          input      south  M3     2.133     0.200
+``apb_clk``      input      south  M5     2.412     0.200
+``col_valid``    output     north  M5     164.412   239.560
+``scan_in[0]``   input      west   M6     0.200     2.448
+===============  =========  =====  =====  ========  ========
+
 3 Clocks and resets
 ===================
 
@@ -97,12 +153,14 @@ Flat timing results    both levels                     once the flow reaches rou
 Each built view exists only once the flow has produced it, and none is
 recorded in this document.
 
-The slice's Liberty views are written with an ideal edge at its ``clk``
-pin, which carries about 19 fF of the slice's own wire to its clock gate.
-They hold for a ``clk`` driven from a buffer next to the pin: the top gives
-each slice its own driver there, with 17 to 20 ps of slew at the fast
-corner (top run 11). Driven from afar, the slice's registers see the clock
-later than the views give; one buffer for two slices with 139 ps of slew
-put them 16 ps later in flat timing (top run 10), so the views' hold
-constraints on the slice's inputs would be too small. The block is not signed off until ``signoff``
+The slice's Liberty views are written with a transition at its ``clk``
+pin of 29 ps at the slow corner and 20 ps at the fast corner, the largest
+that the top's own clock drivers beside the pins give (top run 11: 26.6 to
+29.0 ps slow, 17.1 to 19.9 ps fast). The pin carries about 19 fF of the
+slice's own wire to its clock gate. The views' arcs are single values, not
+tables of the clock transition, so they hold for a ``clk`` driven from a
+buffer next to the pin. Driven from afar, the slice's registers see the clock later
+than the views give; one buffer for two slices with 139 ps of slew put them
+16 ps later in flat timing (top run 10), so the views' hold constraints on
+the slice's inputs would be too small. The block is not signed off until ``signoff``
 passes at both levels.

@@ -60,8 +60,8 @@ $(HANDOFF_TOP)/kewanee_rop.gds: $(HANDOFF_TOP_BUILD)/final.gds
 # ----------------------------------------------------------------------------
 
 # Each mode's SDC is written out with its budgets tied to the reference
-# register that the level's final stage picks, so that it needs no helper
-# of this machine to be read.
+# register that the level's final stage picks, so that it reads without
+# the at_mean_arrival procedure that the source SDC calls.
 $(HANDOFF_SLICE)/rop_slice.%.sdc: constraints/rop_slice.%.sdc $(HANDOFF_SLICE_BUILD)/final.odb scripts/handoff_sdc.tcl
 	mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_LEVEL=rop_slice HANDOFF_MODE=$* HANDOFF_BUILD=$(HANDOFF_SLICE_BUILD) HANDOFF_SDC=$@ \

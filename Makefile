@@ -72,7 +72,8 @@ early-top: $(KEWANEE_ROP_BUILD)/synth.v
 # Every level is rebuilt to GDS and its views, then judged: signoff on the
 # slice before the top, and the project's own scripts. Steps that do not
 # depend on each other run side by side: the slice's sign-off beside the
-# top's build, and the checks, scan shift and hand-off beside the top's
+# top's build, and the checks, scan shift and hand-off (which reads the
+# checks' results) beside the top's
 # sign-off. The four-state runs read only the RTL and start at once. The two
 # sign-off runs never overlap, because the top's reads the slice's report
 # and the two together once ran the machine out of memory.
@@ -110,7 +111,7 @@ step_signoff-kewanee_rop = signoff run signoff/kewanee_rop.toml -D slice_views=$
 step_checks              = $(SUBMAKE) -k checks checks-bad
 step_scan-shift          = $(SUBMAKE) scan-shift
 step_four-state          = $(SUBMAKE) four-state four-state-bad
-step_handoff             = $(SUBMAKE) handoff
+step_handoff             = $(SUBMAKE) handoff handoff-bad
 
 # Step order
 # A step waits for every step that it names. It runs only if those before
@@ -124,7 +125,7 @@ step-signoff-kewanee_rop: step-build-kewanee_rop | step-signoff-rop_slice
 step-checks:              step-build-kewanee_rop | step-signoff-rop_slice
 step-scan-shift:          step-build-kewanee_rop
 step-four-state:
-step-handoff:             step-build-kewanee_rop
+step-handoff:             step-build-kewanee_rop step-checks
 
 $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
 	scripts/step.sh $(VERDICTS) $* "$(patsubst step-%,%,$^)" $(step_$*)

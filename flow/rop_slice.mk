@@ -175,12 +175,13 @@ $(ROP_SLICE_BUILD)/views/rop_slice.lef: $(ROP_SLICE_BUILD)/final.odb $(call stam
 check-floorplan: $(ROP_SLICE_BUILD)/place.odb
 	CHECK_DB=$< openroad -no_init -exit scripts/check_floorplan.tcl
 
-# Each broken input must make the check fail: one macro turned to R0, and a
-# starting utilization changed in a copy of the settings.
+# Each broken input must make the check fail: one macro turned away from its
+# pin channel (MY and R0 swapped), and a starting utilization changed in a
+# copy of the settings.
 check-floorplan-bad: $(ROP_SLICE_BUILD)/place.odb
 	mkdir -p $(ROP_SLICE_BUILD)/bad
 	printf '%s\n' 'read_db $<' \
-	  'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] isBlock]} { $$inst setPlacementStatus PLACED; $$inst setOrient R0; break } }' \
+	  'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] isBlock]} { $$inst setPlacementStatus PLACED; $$inst setOrient [expr {[$$inst getOrient] eq "R0" ? "MY" : "R0"}]; break } }' \
 	  'write_db $(ROP_SLICE_BUILD)/bad/rotated.odb' > $(ROP_SLICE_BUILD)/bad/rotate.tcl
 	openroad -no_init -exit $(ROP_SLICE_BUILD)/bad/rotate.tcl
 	sed 's/^set core_utilization .*/set core_utilization  0.60/' flow/rop_slice/settings.tcl > $(ROP_SLICE_BUILD)/bad/settings.tcl

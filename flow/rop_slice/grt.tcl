@@ -59,9 +59,12 @@ estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
+# The hold buffers land in the channels' congested tiles, and the
+# incremental route of slice run 16 stopped there on a net that its region
+# could not reach (GRT-0183, heap underflow in the 3D maze route), so the
+# whole design is routed again.
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_timing.rpt
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion_timing.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max

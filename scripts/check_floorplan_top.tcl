@@ -32,6 +32,8 @@ proc verdict {ok item detail} {
 
 set aspect_range   {1.3 1.5}
 set channel_limit  10.0
+set spine_range    {30.0 31.0}
+set die_area_limit 70000.0
 set fanout_limit   15.0
 set chain_limit    500
 set corner_reach   40.0
@@ -50,6 +52,8 @@ set die_height [um [$die yMax]]
 set aspect     [expr {$die_width / $die_height}]
 verdict [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] \
   aspect [format "%.3f (%.2f x %.2f um)" $aspect $die_width $die_height]
+set die_area [expr {$die_width * $die_height}]
+verdict [expr {$die_area <= $die_area_limit}] "die area" [format "%.0f um2 (at most %.0f)" $die_area $die_area_limit]
 
 # ----------------------------------------------------------------------------
 # Slices
@@ -77,11 +81,14 @@ if {[dict size $boxes] == 4} {
     set gap [expr {[lindex [dict get $boxes $north] 1] - [lindex [dict get $boxes $south] 3]}]
     verdict [expr {$gap > 0 && $gap <= $channel_limit}] "channel $south $north" [format "%.2f um" $gap]
   }
+  foreach {west east} {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set across [expr {[lindex [dict get $boxes $east] 0] - [lindex [dict get $boxes $west] 2]}]
+    verdict [expr {$across >= [lindex $spine_range 0] && $across <= [lindex $spine_range 1]}] \
+      "spine $west $east" [format "%.2f um apart (%.1f to %.1f)" $across {*}$spine_range]
+  }
   set spine_lx [lindex [dict get $boxes u_slice0] 2]
   set spine_ux [lindex [dict get $boxes u_slice1] 0]
   set south_uy [lindex [dict get $boxes u_slice0] 1]
-  verdict [expr {$spine_ux - $spine_lx >= $spine_min}] spine \
-    [format "%.2f um wide" [expr {$spine_ux - $spine_lx}]]
 }
 
 # ----------------------------------------------------------------------------

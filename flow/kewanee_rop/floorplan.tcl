@@ -34,9 +34,7 @@ set slice_height [um [$slice_master getHeight]]
 
 set south_y [snap $south_height $slice_grid_y]
 set north_y [snap [expr {$south_y + $slice_height + $pair_gap}] $slice_grid_y]
-set height  [expr {$north_y + $slice_height + $edge_margin}]
 
-set spine_width [expr {max($spine_min, $die_aspect * $height - 2 * ($slice_width + $edge_margin))}]
 set west_x  [snap_up $edge_margin $slice_grid_x]
 set east_x  [snap_up [expr {$west_x + $slice_width + $spine_width}] $slice_grid_x]
 
@@ -112,9 +110,12 @@ foreach row [$block getRows] {
   incr row_index
 }
 
+# The slices' own tap master, so that the top's database holds the master
+# of every tap in the GDS. With the RVT tap here, sign-off's n-well check of
+# the top found no tap for the slices' n-wells.
 tapcell -distance $tap_distance \
-  -tapcell_master TAPCELL_ASAP7_75t_R \
-  -endcap_master  TAPCELL_ASAP7_75t_R
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master  TAPCELL_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -6,10 +6,7 @@
 # Floorplan (um)
 # ----------------------------------------------------------------------------
 
-# The spine takes whatever width brings the die to its aspect ratio, and
-# never less than the minimum.
-set die_aspect    1.38
-set spine_min     20.0
+set spine_width   30.0
 set south_height  12.0
 set pair_gap       6.0
 set edge_margin    3.0
@@ -21,7 +18,10 @@ set row_halo       1.08
 set slice_grid_x   0.432
 set slice_grid_y   2.16
 
-set south_pin_span   80.0
+# The rasterizer and shader pins stay within the spine strip, so that no
+# south net runs under a slice. A 20 um spine with these pins over 80 um
+# overflowed the global router by 13,446 (top run 2).
+set south_pin_span   29.0
 set north_pin_span   20.0
 set corner_pin_step   0.30
 set corner_pin_start  2.0
@@ -70,9 +70,9 @@ set bump_points      3
 # Placement
 # ----------------------------------------------------------------------------
 
-# The strips fill only about a third of their rows. At 0.55 the quick
-# placement of the scan stage diverged around the small guide regions.
-set place_density    0.35
+# The strips' rows are about 37% filled. At 0.55 the quick placement of the
+# scan stage diverged around the small guide regions.
+set place_density    0.40
 set reweight_overflow {79 64 49 29}
 set legalize_displacement {1500 300}
 set setup_margin     0.0

@@ -61,7 +61,7 @@ C2   A flush starts on an idle status that was       serious   The resolve waits
      sampled before the last return reached the                after the last return leaves the spine, and
      slices.                                                   then for all four slices idle.
 C3   A slice gate closes on an isolated beat         serious   The traffic term is held ``TRAFFIC_HOLD``       ``random_order``, four-state
-     before its not-idle status rises.                         cycles, and the reset term is held after        run
+     before its not-idle status rises.                         cycles, and the reset term is held after        run, ``make gate-hold``
                                                                reset release.
 C4   A skid buffer holds an accepted quad while      serious   There is no skid buffer. ``rast_ready`` is a    ``full_list``
      the shader returns it.                                    register computed from the pins and credit
@@ -76,10 +76,80 @@ C6   A clear command during a tile has no defined    minor     A clear is a flus
                                                                flush beats by arrival at the core.
 ===  ==============================================  ========  ==============================================  ==============================
 
-2 Open risks
+2 Review of the first full pass
+===============================
+
+What the first full pass handed off (slice run 15 signed off, top run 11
+open on one item) was read as chip integration would read it. Findings F1
+to F6 are listed below.
+
+===  ==============================================  ========  ==============================================  ==============================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+F1   The die is 329.2 x 239.8 um (78,928 um2) for    serious   The outline is frozen from 54% starting         sign-off goals at both levels,
+     about 32,800 um2 of cells and macros, because             utilization (goals of at most 70,000 um2 for    floorplan checks of both
+     a 74.3 um spine strip at about 13% fill kept              the die and 14,000 um2 for the slice). The      levels, slice run 16
+     the die's aspect beside a 108 um tall slice.              slice is one row of four facing macro pairs,
+                                                               the spine 30 um wide.
+F2   The top's n-well item finds about 2,200         serious   One tap master (``TAPCELL_ASAP7_75t_L``) at     top sign-off ``lvs``
+     n-wells without a tap inside the slices, and              both levels. With the taps of top run 11
+     the top's database holds no master of the                 swapped to it, ``lvs`` passed all 7 items.
+     slice's tap.
+F3   ``make signoff`` runs every step in turn,       serious   Independent steps run side by side under        the one-piece run's record
+     about eight hours, longer than a working                  make, thread counts are sized for what runs
+     session.                                                  beside them, and stages are redone by the
+                                                               content of their sources.
+F4   ``TRAFFIC_HOLD`` = 6 was said to equal the      minor     Not reproduced. The enable register takes the   ``make gate-hold``,
+     enable loop exactly, so one more register in              count and the status, so the hold must cover    ``make gate-hold-bad``
+     the loop would close a slice's gate on an                 3 cycles. The assertion holds at 3 to 8 and
+     isolated beat.                                            fires at 2, and with one added fan-out
+                                                               register fires at 3. The hold stays 6.
+F5   The slice's views assume an ideal edge at       minor     The views are written with the transition of    flat timing against each
+     ``clk``, and flat hold came out 16 ps worse               the top's slice clock drivers (29 ps at SS,     level's own
+     than through them with 139 ps of slew at the              20 ps at FF).
+     pins.
+F6   The sign-off record holds the figures of        minor     The closure runs are recorded with              sign-off ``record``
+     slice run 13 and top run 9.                               ``--record``.
+===  ==============================================  ========  ==============================================  ==============================
+
+3 Review of the frozen outline
+==============================
+
+The floorplan and power sections of the specification were reviewed by
+working concrete cases through them, with the requirements and the kit's
+files only. Findings P1 to P7 are listed below.
+
+===  ==============================================  ========  ==============================================  ==============================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==============================
+P1   A 10 um channel carries its pair's 420 nets     serious   The channel is 12.7 um and the pairs repeat     slice global route (slice
+     through its mouth on about 449 free M3 and M5             every 32.4 um (12 strap pitches), about 570     run 16)
+     tracks (94%), because the macros block M4 and             tracks.
+     partitions may not use M6 to reach M5 over the
+     macros.
+P2   52 of the 210 signal pins of each 128x64        minor     An M5 keep-out over each pin column was tried   slice detailed route
+     register file lie 24 nm from the end of one of            and overflowed the global router (slice run
+     its own M4 rails, so a via on the pin puts its            16, variant B), so it was dropped. The
+     M4 pad 13 nm from the rail.                               router's pin access is judged at detailed
+                                                               route.
+P3   With a 97.2 um slice the pins of the MX and     minor     The slice takes 174 row pairs (98.28 um),       top detailed route
+     R180 copies lie 24 nm off the top's M4                    24 nm off the M4 pitch, so mirrored pins land
+     tracks.                                                   on track.
+P4   Straps every 2.7 um are 56.25 M5 tracks apart,  minor     None. The pitch carries the slice's signed-off  slice sign-off ``ir``
+     so three in four lie off the track grid.                  IR share (0.42%), and a strap pair covers
+                                                               about seven tracks on or off the grid.
+P5   The power density was given over the slice      minor     The density is given from sign-off's power      --
+     cores' area and left out the logic.                       figure over the die.
+P6   The die width of the outline table did not      note      The table gives the snapped widths.             --
+     add up.
+P7   The spine (30.24 um) is wider than the 10 um    note      The spine holds the top's own rows, so it is    floorplan check of the top
+     channel limit.                                            not a channel. The check holds it to 30 to
+                                                               31 um and the pair channel to 10 um.
+===  ==============================================  ========  ==============================================  ==============================
+
+4 Open risks
 ============
 
-Traffic between macro columns must pass through the gaps between the two
-macros of each column and on M5, because the macros block M1 to M4. No
-failing case was shown for it, and the congestion map of the first placement
-decides it.
+Traffic from each macro pair leaves through the mouth of its pin channel on
+M3 and M5, because the macros block M1 to M4. The global route of the slice
+decides it (slice run 16).

@@ -346,8 +346,16 @@ branch.
 The hold times follow from the path of an isolated beat. It is in the
 fan-out register at edge 2 and the slice input register at edge 3, the slice
 raises its registered not-idle status at edge 4, and the spine captures it at
-edge 5 and sets the enable register at edge 6. Six cycles of traffic hold
-bridge the gap until the status takes over. The settle time of a flush covers
+edge 5, so the port's enable register holds the gate open from edge 6 on.
+The traffic term and its hold count feed the same enable register, so the
+hold must cover the cycles up to edge 6, which takes 3 cycles. With
+``TRAFFIC_HOLD`` = 6 the gate keeps 3 cycles of margin, and 2 with one more
+register anywhere in the loop (for example an added fan-out stage). A
+testbench assertion checks that each slice's ``clk_en`` is high in every
+cycle in which a beat for that slice is in the fan-out register, the slice
+input register, the order-list read or the decision stage. Run against
+copies of the RTL, it holds with a hold of 3 to 8 and fires at 2, and with
+one added fan-out register it fires at 3 and holds at 4 and 6. The settle time of a flush covers
 the same loop from the shader capture (edge 1) to the spine's copy of
 ``sts_idle`` (edge 5), 4 edges, and ``FLUSH_SETTLE`` = 8 leaves 4 cycles of
 margin.
@@ -389,72 +397,104 @@ the ``clk`` domain, and 55 the spine in the ``apb_clk`` domain.
 8.1 Slice
 ---------
 
-The slice outline is derived from the cell estimate at a starting
-utilization of 54%, counting cells and macros over the core area. The
-derivation is given below.
+The slice outline is derived from the synthesized cells and macros at a
+starting utilization of 54% of the core. The derivation is given below, with
+the figures of the freeze netlist.
 
 =====================================================  =============
 Item                                                   Area
 =====================================================  =============
-Flip-flops, about 3,980 as scan flops                  1,450 um2
-Other cells, about 20,000 at 0.085 um2                 1,700 um2
+Synthesized cells (38,515, scan flops included)        4,680 um2
 Macros, 6 x 128x64 at 8.36 x 33.6 um                   1,685 um2
 Macros, 2 x 64x64 at 8.36 x 28.0 um                    468 um2
-Total                                                  5,304 um2
-Core area at 54% utilization                           about 9,800 um2
+Total                                                  6,834 um2
+Core area at 54% utilization                           12,656 um2
 =====================================================  =============
 
-The core is about 118 x 83 um. The height is set by the macro columns. Two
-128x64 macros stacked in one column take 67.2 um, one flush with the north
-core edge and one with the south, and the 15.8 um gap between them carries the
-traffic that crosses the column. The height is rounded to 308 rows of
-0.27 um (83.16 um), an even count, so the rails of the MX and R180 copies
-stay in phase with the rows of the top.
+The core aspect is set to 1.475, so that the slice is about 1.4:1 wide with
+its margins. The core height is rounded up to whole row pairs of 0.54 um, so
+the rails of the MX and R180 copies stay in phase with the rows of the top,
+and to a pair count of 2 modulo 4 (174 pairs, 93.96 um). The slice height is
+then 24 nm off the 48 nm M4 pitch, so the pins of the mirrored copies land on
+the top's M4 tracks as the master's do. The width is rounded to the 0.432 um
+grid of sites and M5 tracks. The margins are 0.864 um at the sides and
+2.16 um at the north and south edges. The outline is given below.
 
-Inside the master (spine to the east) the eight macros stand in four columns
-with their pins facing east. From west to east they are sample-store bank 1,
-sample-store bank 0, park buffer and order list. Four columns of 8.36 um with
-a pin channel of at least 8 um each take about 66 um of the width. The
-remaining strip of about 52 um on the east side holds the order control, park
-metadata and input registers, so the merge loop sits next to the order-list
-read. The color datapath (write select, park data and box resolve) is placed
-beside its macros, so only the incoming color, the control and the resolved
-pixel cross the slice. The macros block M1 to M4, so traffic crosses through
-the gaps between each column's two macros and on M5.
+==========================  ======================  =================
+Item                        Size                    Goal
+==========================  ======================  =================
+Core                        134.784 x 93.960 um
+Slice outline               136.512 x 98.280 um
+Slice outline area          13,416 um2              at most 14,000 um2
+==========================  ======================  =================
 
-The 291 slice pins (232 inputs and 59 outputs) lie on the spine-facing edge.
-On the 83 um edge they are placed at about 0.28 um, about every sixth M4
-track. Mirrored copies are placed on the row grid, and the pin order of each
-copy is derived from the master.
+Inside the master (spine to the east, pair channel to the north) the eight
+macros stand in one row along the north core edge as four facing pairs. Each
+pair is an MY macro with its pins on its east edge and an R0 macro with its
+pins on its west edge, and the two share one 12.7 um pin channel that
+opens south onto the logic. From west to east the pairs are sample-store bank 1,
+sample-store bank 0, park buffer and order list, so the order list stands
+nearest the merge logic at the spine edge. A pair is 29.42 um wide and the
+pairs repeat every 32.4 um, twelve M5 strap pitches, so the row is
+126.62 um long and leaves 8.16 um beside the order list at the spine edge.
+Two rows of macros do not fit this height, because the gap between them
+would be about 25.7 um, and gaps of 26.2 and 32.2 um overflowed the global
+router (slice runs 2 and 5).
+
+Each channel carries the address, data and enable signals of its two
+macros, about 420 nets, to the logic band of about 58 um below the row. The
+macros block M1 to M4 and the slice has no M6, so every net leaves through
+the channel's mouth, on about 352 M3 and 264 M5 tracks less about 33 under
+the straps, about 72% used. A 10 um channel would be about 94% used, and
+overflowed the global router (slice run 16). The color datapath (write select, park data
+and box resolve) sits in the band below its own pair, so only the incoming
+color, the control and the resolved pixel cross the slice.
+
+The 291 slice pins (232 inputs and 59 outputs) lie on the spine-facing edge
+on M4, spread evenly at about 0.31 um over 90.0 um.
+Mirrored copies are placed on the row grid, and the pin order of each copy
+is derived from the master.
 
 8.2 Die
 -------
 
-The die is derived from the slice core, the spine strip, the south strip and
-the pair gap, as below.
+The die is derived from the slice outline, a spine strip of 30 um, the south
+strip and the pair channel, as below. Slice origins are snapped to 0.432 um
+in x and 2.16 um in y.
 
-=============================================  ==============
+=============================================  =================
 Dimension                                      Size
-=============================================  ==============
-Width, 3 + 118 + 20 + 118 + 3 um               262 um
-Height, 12 + 83 + 6 + 83 + 6 um                190 um
-Aspect ratio                                   1.38 : 1
-=============================================  ==============
+=============================================  =================
+Width, 2 x 3.024 + 2 x 136.512 + 30.240        309.312 um
+Height, 12.96 + 98.28 + 5.40 + 98.28 + 3.24    218.160 um
+Area                                           67,480 um2
+Aspect ratio                                   1.42 : 1
+=============================================  =================
 
-The slice pairs sit west and east of a north-south spine strip about 20 um
-wide, and the two slices of a pair are 6 um apart, inside the 10 um channel
-limit. A south strip about 12 um tall runs along the whole south edge under
-the slices. It holds the clock and reset roots and the APB logic at the
-corner, and the rasterizer and shader input registers at the spine.
-Standard-cell rows exist only in the slices and the two strips. The strip
-widths are confirmed at the first placement from congestion and the top's
-cell area.
+The die area goal is at most 70,000 um2. It was derived from four slices at
+54% starting utilization (about 13,480 um2 each), the spine's cells at 54%
+(about 5,000 um2), 6 um pair channels and 3 um edge margins (about
+4,900 um2), and 10% for the pin strips and the spine's wide buses.
 
-The 585 rasterizer and shader pins sit on the south edge, centred on the
-spine, over about 80 um on M3, M5 and M7, which is about 0.41 um per layer.
-Their first registers are in the south strip beside them. The color cache
-pins sit on the north edge at the spine. APB, ``clk`` and ``rst_n`` sit at the
-southwest corner, and the scan pins on the west edge near it.
+The slice pairs sit west and east of a north-south spine strip. The two
+slices of a row stand 30.24 um apart across the spine, and the two slices
+of a pair 5.40 um apart, inside the 10 um channel limit. The spine holds the
+top's own rows, so it is not a channel. The floorplan check holds the spine
+to 30 to 31 um and the pair channel to at most 10 um. A south strip 12.96 um tall runs along the whole south
+edge under the slices. It holds the clock and reset roots and the APB logic
+at the corner, and the rasterizer and shader input registers at the spine.
+Standard-cell rows exist only in the spine and the south strip, and stand
+1.08 um clear of the slices. Their cells fill 31% of the rows after
+placement (top run 12).
+
+The 585 rasterizer and shader pins sit on the south edge within the spine's
+width, over 29 um on M3, M5 and M7, which is about 0.15 um per pin on each
+layer, so that no south net runs under a slice. Their first registers are in
+the south strip beside them. The color cache pins sit on the north edge at the spine. APB,
+``clk`` and ``rst_n`` sit at the southwest corner, and the scan pins on the
+west edge near it. Slice and top use the same tap master
+(``TAPCELL_ASAP7_75t_L``), so that the top's database holds the master of
+every tap in its GDS.
 
 9 Power and routing
 ===================
@@ -476,11 +516,11 @@ top        2.5%    bump footprints on the M9 straps at a 50 um bump pitch
 
 The drop is computed with the macro powers of the requirements, 1.5 mW for
 each 128x64 and 1.0 mW for each 64x64 at 1.0 GHz, which gives 11 mW per slice
-and 44 mW in all. With about 12 mW more in the flop clock pins, the block
-draws about 56 mW over the 0.050 mm2 die, or about 1.1 W/mm2 (estimates).
-One point feed per bump leaves the top short of its share at this density
-(design review, finding R9), so each bump feeds all M9 straps under its
-footprint.
+and 44 mW in all. Sign-off's power figure of the whole block, logic
+included, was 281 mW in top run 11, which is about 4.1 W/mm2 over the
+0.068 mm2 die of the frozen outline. One point feed per bump leaves the top
+short of its share at this density (design review, finding R9), so each
+bump feeds all M9 straps under its footprint.
 
 SLVT cells are at most 32% of cells. The flow names RVT or LVT first, and
 SLVT is used only by timing repair.
@@ -554,7 +594,14 @@ Run                        Content
 ``+test=apb_reset``        APB reset alone in mid-traffic, access in the first cycle after it
 ``+test=reset_sweep``      resets at minimum length, alone and together, in each crossing cycle
 ``+test=flush_next_tile``  next-tile quads during the resolve, empty and back-to-back flushes
+``+test=isolated_beat``    single beats spaced wider than the gate hold (case C3)
 =========================  ==================================================================
+
+The ``isolated_beat`` run is not one of the twelve sign-off runs. The
+clock-enable assertion is bound into the top and runs with the twelve
+sign-off runs in a separate build of the bench (``make gate-hold``), and
+``make gate-hold-bad`` builds it against a copy of the RTL with
+``TRAFFIC_HOLD`` = 2, where it must fire.
 
 The ``workload`` run prints the figures below. The first two are goals of the
 top-level sign-off.
@@ -593,6 +640,7 @@ Clock-tree latency and skew         at most 600 ps insertion and 100 ps skew at 
 Floorplan check                     utilization, channels, keep-outs, pin sides, macro orientation,
                                     chains, routing layers
 Latency check                       shaded write at the sample store within 10 edges of the pin
+Clock-enable assertion              ``clk_en`` high while a beat for the slice is in flight or inside it
 ==================================  =====================================================================
 
 11.3 Status

@@ -566,7 +566,7 @@ Register-file pin access                   one M4 short at a register file's pin
 Sign-off feed points                       972 points in the top's sign-off configuration, up to   top run 11
                                            x = 320.580 um and y = 233.213 um, laid out for the
                                            earlier die
-``make signoff`` in one piece              not run, the pair having been built by the stage        slice runs 14 and 15,
+``make signoff`` in one piece              not run, since the pair was built by the stage          slice runs 14 and 15,
                                            targets in two clones                                   top runs 10 and 11
 Repair-stage faults                        repair_design stopped on top runs 9 and 11, and under   slice run 14, top runs 9
                                            jemalloc 14 of 40,183 stored wires were damaged, so     and 11

@@ -9,7 +9,7 @@
 set target_utilization  0.54
 set utilization_margin  0.005
 set min_pin_channel     8.0
-set max_pin_channel     10.0
+set max_pin_channel     13.0
 set flush_margin        0.1
 set max_chain_length    500
 set slice_chains        12

@@ -27,6 +27,26 @@ set_dont_use $flow_dont_use
 # Global route
 # ----------------------------------------------------------------------------
 
+# Nets crossing the register files run on M5 only, because the files block
+# M1 to M4, and reach nothing there. In slice run 16 the repair of such a
+# net put a buffer over a file, and its incremental route then found no way
+# out (GRT-0183, heap underflow in the 3D maze route). M5 is obstructed over
+# each file's body, clear of its pin edge.
+set m5 [[ord::get_db_tech] findLayer M5]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set edge_clearance [expr {round(1.0 * $dbu)}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    odb::dbObstruction_create [ord::get_db_block] $m5 [$box xMin] [$box yMin] \
+      [expr {[$box xMax] - $edge_clearance}] [$box yMax]
+  } else {
+    odb::dbObstruction_create [ord::get_db_block] $m5 [expr {[$box xMin] + $edge_clearance}] [$box yMin] \
+      [$box xMax] [$box yMax]
+  }
+}
+
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion.rpt -verbose
 
@@ -43,9 +63,12 @@ report_worst_slack -min
 # run 10), and five pins at up to 351 ps with a slew margin of 10% (slice
 # run 12), so slew is repaired with a margin of 20%.
 repair_design -slew_margin 20 -cap_margin 10
-global_route -start_incremental
+
+# The incremental route after this repair stopped in slice run 16 on a net
+# that its region could not reach (GRT-0183, heap underflow in the 3D maze
+# route), so the whole design is routed again after each repair.
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion_repair.rpt
 
 # The routed and extracted slice read 13 ps worse than global route in
 # slice run 12 (-69.4 against -56.0 ps), so setup is repaired to a margin.
@@ -59,10 +82,6 @@ estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin
-# The hold buffers land in the channels' congested tiles, and the
-# incremental route of slice run 16 stopped there on a net that its region
-# could not reach (GRT-0183, heap underflow in the 3D maze route), so the
-# whole design is routed again.
 detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion_timing.rpt
 

@@ -34,6 +34,10 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 14   9ace316     eco       12.12     0.00      3.06      0         0      7,540
 15   9ace316     grt       9.18      0.00      10.02     0         --     --
 15   9ace316     eco       12.04     0.00      3.75      0         0      7,540
+16A  --          grt       --        --        --        531       --     --
+16B  --          grt       --        --        --        464       --     --
+16C  bd5e3b6     grt       -448.23   --        0.15      0         --     --
+16E  fcd2329     grt       -548.68   --        -21.05    2         --     --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 6 were made on 2026-12-24, and later runs on 2026-12-25. From
@@ -57,6 +61,13 @@ misses on one net; its record, shared with top run 10, is
 ``slice_14_top_10_fresh_clone.rst``. Run 15 is run 14 from its global
 route on, with the repair stage on the system allocator and slew repaired
 again after setup in the global-route stage; it shares that record.
+Run 16 plans the frozen outline in five variants, taken side by side to
+global route on 2026-12-26 (``slice_16_frozen_outline.rst``). Its rows give
+the first global route of the stage (A and B stopped on its overflow), and
+for variant E the overflow of the route after the slew repair, where the
+stage stopped. Variants A and B ran from scripts that were not committed
+in that form (the record gives their settings), and variant F is in the
+record only.
 
 2. Top level
 ------------
@@ -84,6 +95,7 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 10   9ace316     eco       +21.04    0         2.67      0         0      56,490
 11   a4992bd     route     -18.98    -35.29    0.27      0         0      --
 11   a4992bd     eco       +14.04    0         4.31      0         0      56,434
+12   0e0035c     place     +14.42    0         7.66      3,889     --     --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 3 were made on 2026-12-24, runs 4 to 6 on 2026-12-25. Hold is
@@ -112,4 +124,7 @@ fresh clone on slice run 14's tree abstract
 of the repair stage, on the extracted route. Run 11 is the top built by
 make from synthesis on the routed views of slice run 15, with a clock
 driver at each slice's pin (``top_11_slice_views_drivers.rst``), read the
-same way as run 10.
+same way as run 10. Run 12 is the top in the frozen outline, to placement
+on the clock-tree abstract of slice run 16, its overflow that of the
+placement probe with 30 iterations; the variants of its capture region are
+in its record (``top_12_frozen_outline.rst``).

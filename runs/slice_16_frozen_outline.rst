@@ -49,7 +49,9 @@ E        as C            as C      as C            first route 0 overflow, -548.
 F        as C            as C      as C            first route as C, slew repair
                                                    passed, second route left pins
                                                    unrouted (EST-0026) and setup
-                                                   read -593 ps over 1,555 endpoints
+                                                   read -593 ps over 1,555
+                                                   endpoints; stopped in its setup
+                                                   repair
 =======  ==============  ========  ==============  ==================================
 
 In variant A the overflow of the probe lay at the mouths of the store bank 0

@@ -51,7 +51,9 @@ pin nets, and most of the rest are buffer and spine nets. Spreading the capture 
 strip, under the slices, moved the vertical load onto M7 over the slices
 and cut the probe's overflow by 78%; what remains is horizontal, in the
 thin capture region at the bottom of the strip, where the tiles over the
-slices have about 3 tracks.
+slices have about 3 tracks. A capture region of the strip's full height
+(109 x 10.8 um) made the placer diverge (GPL-0305). The 40 um margin is
+committed.
 
 3. Not done
 -----------

@@ -35,7 +35,12 @@ set tap_distance     25.0
 # ----------------------------------------------------------------------------
 
 set fanout_reach      10.0
-set capture_margin     5.0
+# The capture registers spread along the south strip, under the slices, so
+# that their nets climb on M7 over the slices instead of all through the
+# spine. Held within 5 um of the 29 um pin span, they left a five-pass
+# probe of the placement at 8,808 overflowed tiles, and at 40 um at 1,901
+# (top run 12).
+set capture_margin    40.0
 set guide_density      0.45
 set guide_min_depth    4.32
 

@@ -24,8 +24,9 @@ register files in one row of four facing pairs, and a die of
 Neither level of it has passed global route yet. The slice's global-route
 stage ends with 2 overflowed tiles after its slew repair (slice run 16,
 variant E), and the top's placement, on the slice's clock-tree abstract,
-leaves about 8,800 overflowed tiles in a five-pass probe, concentrated in the
-south strip and the spine's south end (top run 12). Records:
+leaves 1,901 overflowed tiles in a five-pass probe of the global router
+(8,808 before the capture registers were spread along the south strip),
+concentrated in the south strip east of the spine (top run 12). Records:
 `runs/slice_16_frozen_outline.rst`, `runs/top_12_frozen_outline.rst`.
 
 The last built pair, slice run 15 with top run 11, is in the first outline
@@ -64,7 +65,7 @@ recorded in `runs/`.
 | Flat timing, both levels | not negative | setup +12.04 ps (SS), hold +4.31 ps (FF), both modes pass | `make checks`, top run 11 with slice run 15 |
 | Slice budgets in four contexts | within budget | all 1,156 ports within at SS and FF (tightest hold margin 20.7 ps SS, 14.9 ps FF); `px_data` has its own entry, holding 30 ps after the slice's mean register arrival | `make checks`, top run 11 with slice run 15 |
 | Detailed-routing violations | none | 0 (slice), 0 (top) | slice run 15, top run 11 |
-| Global route overflow | none | 0 (slice), 0 (top); frozen outline: slice 2 after its slew repair, top about 8,800 in a five-pass probe of its placement | slice run 15, top run 11; slice run 16 (variant E), top run 12 |
+| Global route overflow | none | 0 (slice), 0 (top); frozen outline: slice 2 after its slew repair, top 1,901 in a five-pass probe of its placement | slice run 15, top run 11; slice run 16 (variant E), top run 12 |
 | Insertion delay, slow corner | at most 600 ps | 438.9 ps (flat, every sink) | `make checks`, top run 11 with slice run 15 |
 | Skew over all sinks | at most 100 ps | 51.6 ps slow, 45.0 ps fast (flat, macro pins included) | `make checks`, top run 11 with slice run 15 |
 | SLVT share | at most 32% of cells | 7.5% (slice), 6.7% (whole block) | `make checks`, top run 11 with slice run 15 |
@@ -95,8 +96,9 @@ was cut or padded to move the count.
 - Frozen outline, top: the spine's south end carries about 1,590 nets
   across y = 20 um within 30.24 um (about 1,460 vertical tracks after the
   global router's 25% adjustment), and the rasterizer and shader capture
-  registers sit in a 39 um wide box under the pins. A wider capture region
-  is being tried (top run 12).
+  registers sat in a 39 um wide box under the pins. Spread 40 um beyond
+  the pin span they cut a five-pass probe from 8,808 to 1,901 overflowed
+  tiles, the rest horizontal in the thin capture region (top run 12).
 - The top is not signed off. In the first outline its only open item was
   the `lvs` n-well row; `signoff run --only lvs` passed all 7 items on a
   copy of top run 11 whose taps were changed to the slice's tap master, and

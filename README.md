@@ -151,9 +151,11 @@ twelve runs and on its broken RTL copy (`make gate-hold`,
 `make gate-hold-bad`), the slice flow through placement,
 `signoff run --early` on the placed slice and on the synthesized top, and the
 floorplan check with the two broken inputs that must make it fail.
-A run of `.ci/run` from a fresh clone with an empty HOME passed in 27
-minutes on 2026-12-26 (at commit e913505) with the machine otherwise idle,
-over the 20 minutes aimed at; the mutant check takes most of it.
+A run of `.ci/run` from a fresh clone with an empty HOME passed in 48
+minutes on 2026-12-26 (at commit 3c5710d) with three placement and routing
+runs of four threads beside it; at commit e913505, with the machine
+otherwise idle, it took 27 minutes, over the 20 minutes aimed at. The
+mutant check takes most of it.
 
 `make signoff` rebuilds both levels to GDS and their views, runs `signoff` on
 the slice and then the top, the project's own checks (`make checks`, with

@@ -2,27 +2,8 @@
 # handoff_read_timing.tcl : hand-off netlist, SPEF and SDC read by sta
 # ============================================================================
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc abort {message} {
-  puts "fail $message"
-  puts "handoff_read_timing FAIL (input not read)"
-  exit 1
-}
-
-set failures 0
-
-proc verdict {ok item detail} {
-  puts [format "%-4s %-36s %s" [expr {$ok ? "pass" : "fail"}] $item $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
+set check_name handoff_read_timing
+source scripts/handoff_verdicts.tcl
 
 set level   [setting HANDOFF_LEVEL ""]
 set handoff [setting HANDOFF_DIR build/handoff]

@@ -4,27 +4,8 @@
 
 source flow/common/session.tcl
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc abort {message} {
-  puts "fail $message"
-  puts "handoff_read_views FAIL (input not read)"
-  exit 1
-}
-
-set failures 0
-
-proc verdict {ok item detail} {
-  puts [format "%-4s %-36s %s" [expr {$ok ? "pass" : "fail"}] $item $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
+set check_name handoff_read_views
+source scripts/handoff_verdicts.tcl
 
 set handoff [setting HANDOFF_DIR build/handoff]
 set levels  {rop_slice kewanee_rop}

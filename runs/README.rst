@@ -61,7 +61,7 @@ misses on one net; its record, shared with top run 10, is
 ``slice_14_top_10_fresh_clone.rst``. Run 15 is run 14 from its global
 route on, with the repair stage on the system allocator and slew repaired
 again after setup in the global-route stage; it shares that record.
-Run 16 plans the frozen outline in five variants, taken side by side to
+Run 16 plans the frozen outline in six variants, taken side by side to
 global route on 2026-12-26 (``slice_16_frozen_outline.rst``). Its rows give
 the first global route of the stage (A and B stopped on its overflow), and
 for variant E the overflow of the route after the slew repair, where the

@@ -26,6 +26,8 @@ E        12.7 um    136.51 x 98.28    C from its clock tree, M5 obstructed over 
                                       each repair
 F        12.7 um    136.51 x 98.28    C from its clock tree, slew repair on placement
                                       parasitics, whole-design route after each repair
+G        12.7 um    136.51 x 98.28    E with the slice pins spread over the band below
+                                      the register files only (4.16 to 60.52 um)
 =======  =========  ================  ===================================================
 
 2. Results
@@ -52,6 +54,8 @@ F        as C            as C      as C            first route as C, slew repair
                                                    read -593 ps over 1,555
                                                    endpoints; stopped in its setup
                                                    repair
+G        -12.72/+15.00   0         +0.17 / +4.78   first route overflow 19 after 30
+                                                   iterations (GRT-0116)
 =======  ==============  ========  ==============  ==================================
 
 In variant A the overflow of the probe lay at the mouths of the store bank 0
@@ -76,6 +80,11 @@ script requires.
 The first route needs all 30 of its extra iterations in C, E and F, and its
 setup reads -448 to -549 ps before repair, so the band below the row is
 close to its routing capacity. Its worst paths were not read.
+
+Variant G moved the slice pins off the 8.16 um strip beside the register
+files, where E's remaining vertical overflow lay. Its placement probe came
+to 0, but its first route ended with 19 overflowed tiles (GRT-0116), so it
+was not taken further and the pins stay spread over the whole edge.
 
 3. Not done
 -----------

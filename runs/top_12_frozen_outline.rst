@@ -30,18 +30,20 @@ are listed below. The stock probe of the make rule runs 30 extra
 iterations and took 1 h 45 min. The others stop after 5 and are compared
 with each other.
 
-==================================  ==========  =====  ==========================
-Placement                           Iterations  Over-  Worst tiles
-                                                flow
-==================================  ==========  =====  ==========================
-capture region 39 x 10.8 um         30          3,889  spine and slice edges,
-(setup +14.42, hold +7.66 ps)                          y 0 to 50 um, M6 1,979
-same                                5           8,808  x 160 to 180, y 0 to 40
-same, layer adjustment 0.10 on      5           6,907  as above
+==================================  ==========  ========  ==========================
+Placement                           Iterations  Overflow  Worst tiles
+==================================  ==========  ========  ==========================
+capture region 39 x 10.8 um         30          3,889     spine and slice edges,
+(setup +14.42, hold +7.66 ps)                             y 0 to 50 um, M6 1,979
+same                                5           8,808     x 160 to 180, y 0 to 40
+same, layer adjustment 0.10 on      5           6,907     as above
 M3, M5 and M7
-capture region 109 x 4.9 um         5           1,901  horizontal, x 160 to
-(setup +10.54, hold +4.37 ps)                          185, y 0 to 50 (M6 1,267)
-==================================  ==========  =====  ==========================
+capture region 109 x 4.9 um         5           1,901     horizontal, x 160 to
+(setup +10.54, hold +4.37 ps)                             185, y 0 to 50 (M6 1,267)
+capture region 109 x 7.6 um         5           22,861    horizontal, south strip,
+                                                          x 170 to 230, y 0 to 30
+(setup -2.91, hold +6.16 ps)
+==================================  ==========  ========  ==========================
 
 Across y = 20 um about 1,590 nets of the placement cross within the spine's
 width (1,340 at 40 um, 1,050 at 60 um), against about 1,460 vertical tracks
@@ -52,7 +54,10 @@ strip, under the slices, moved the vertical load onto M7 over the slices
 and cut the probe's overflow by 78%; what remains is horizontal, in the
 thin capture region at the bottom of the strip, where the tiles over the
 slices have about 3 tracks. A capture region of the strip's full height
-(109 x 10.8 um) made the placer diverge (GPL-0305). The 40 um margin is
+(109 x 10.8 um) made the placer diverge (GPL-0305), and one 7.6 um tall
+placed with setup -2.91 ps and left 22,861 overflowed tiles in the probe,
+horizontal in the south strip east of the spine; why it is so much worse
+than the thinner region was not found. The 40 um margin with the computed depth is
 committed.
 
 3. Not done

@@ -123,10 +123,10 @@ files only. Findings P1 to P7 are listed below.
 ID   Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ==============================
 P1   A 10 um channel carries its pair's 420 nets     serious   The channel is 12.7 um and the pairs repeat     slice global route (slice
-     through its mouth on about 449 free M3 and M5             every 32.4 um (12 strap pitches), about 570     run 16)
-     tracks (94%), because the macros block M4 and             tracks.
-     partitions may not use M6 to reach M5 over the
-     macros.
+     through its mouth on about 449 free M3 and M5             every 32.4 um (12 strap pitches), about 570     runs 16 to 18): 12.7 um
+     tracks (94%), because the macros block M4 and             tracks. Both counts leave out the router's      routes without overflow,
+     partitions may not use M6 to reach M5 over the            25% layer adjustment, under which the wider     but with setup -196 ps
+     macros.                                                   mouth is full too. Open: see section 4.         (open)
 P2   52 of the 210 signal pins of each 128x64        minor     An M5 keep-out over each pin column was tried   slice detailed route
      register file lie 24 nm from the end of one of            and overflowed the global router (slice run
      its own M4 rails, so a via on the pin puts its            16, variant B), so it was dropped. The
@@ -150,6 +150,11 @@ P7   The spine (30.24 um) is wider than the 10 um    note      The spine holds t
 4 Open risks
 ============
 
-Traffic from each macro pair leaves through the mouth of its pin channel on
-M3 and M5, because the macros block M1 to M4. The global route of the slice
-decides it (slice run 16).
+The slice of the frozen outline routes without overflow only with detours
+that cost about 180 ps of setup (-196 ps at the end of global route, slice
+run 17), and a row centred on the core routed worse (slice run 18). With
+four register-file pairs in one row the logic band holds all the cells, and
+the route fills 54% of M2 to M5 against 47% for the two-row slice. The
+two-row slice closes (slice run 15) but is 108 um tall, which makes a 1.4:1
+die of about 78,900 um2; at 70,000 um2 the die would be about 1.2:1. The
+slice's setup stands in the sign-off pending list.

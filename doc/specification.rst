@@ -445,10 +445,19 @@ Each channel carries the address, data and enable signals of its two
 macros, about 420 nets, to the logic band of about 58 um below the row. The
 macros block M1 to M4 and the slice has no M6, so every net leaves through
 the channel's mouth, on about 352 M3 and 264 M5 tracks less about 33 under
-the straps, about 72% used. A 10 um channel would be about 94% used, and
-overflowed the global router (slice run 16). The color datapath (write select, park data
-and box resolve) sits in the band below its own pair, so only the incoming
-color, the control and the resolved pixel cross the slice.
+the straps: about 72% used by the raw tracks, and full at the global
+router's 25% layer adjustment. A 10 um channel overflowed the global router
+(slice run 16).
+
+This outline has not closed. Its first global route fills 54% of the M2 to
+M5 tracks (47% for the two-row slice of slice runs 14 and 15, with the same
+cells) and clears its overflow only with detours: setup at the end of the
+global-route stage is -196 ps, against -18 ps on the same placement with
+placement parasitics (slice run 17). The order state fills the band under
+the western macros while its readers stand at the spine edge. Centring the
+row on the core, so that each channel opens at both ends, made the route
+worse (51 overflowed tiles, slice run 18). The miss stands in the sign-off
+pending list with its figure.
 
 The 291 slice pins (232 inputs and 59 outputs) lie on the spine-facing edge
 on M4, spread evenly at about 0.31 um over 90.0 um.

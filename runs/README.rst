@@ -38,6 +38,9 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 16B  --          grt       --        --        --        464       --     --
 16C  bd5e3b6     grt       -448.23   --        0.15      0         --     --
 16E  fcd2329     grt       -548.68   --        -21.05    2         --     --
+17A  f0a7988     grt       --        --        --        (0232)    --     --
+17B  f0a7988     grt       -196.10   -2,478    1.34      0         --     --
+18   f0a7988     grt       --        --        --        51        --     --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 6 were made on 2026-12-24, and later runs on 2026-12-25. From
@@ -68,6 +71,12 @@ for variant E the overflow of the route after the slew repair, where the
 stage stopped. Variants A and B ran from scripts that were not committed
 in that form (the record gives their settings), and variant F is in the
 record only.
+Run 17 takes the clock-tree database of run 16 (variants C and E) through
+the global-route stage on 2026-12-27 with two settings of the reroutes
+after the repairs (``slice_17_global_route.rst``): A stopped on the router's
+GRT-0232 in its last reroute; B's row is the end of the stage, and its
+setting is the flow's. Run 18 centres the register-file row on the core and
+stopped on the overflow of its first route (``slice_18_middle_row.rst``).
 
 2. Top level
 ------------

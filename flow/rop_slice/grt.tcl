@@ -64,6 +64,14 @@ report_worst_slack -min
 # run 12), so slew is repaired with a margin of 20%.
 repair_design -slew_margin 20 -cap_margin 10
 
+# In the frozen outline the reroutes after the repairs ended with 2
+# overflowed tiles at the router's 25% layer adjustment, and the router
+# named 16% as enough ([WARNING GRT-0704], slice run 16, variant E); 60
+# extra iterations instead stopped with GRT-0232 (slice run 17, variant A).
+# The reroutes therefore run at 20% (slice run 17, variant B: no overflow).
+# The first route keeps 25%.
+set_global_routing_layer_adjustment M2-M5 0.20
+
 # The incremental route after this repair stopped in slice run 16 on a net
 # that its region could not reach (GRT-0183, heap underflow in the 3D maze
 # route), so the whole design is routed again after each repair.

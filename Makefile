@@ -8,7 +8,7 @@ export FLOW_HOME
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci bench mutants early early-slice early-top four-state model picture picture-top clean
+.PHONY: all ci bench mutants early early-slice early-top four-state model picture picture-top picture-place picture-place-top clean
 .DEFAULT_GOAL := ci
 
 all: rop_slice-place kewanee_rop-place
@@ -172,3 +172,18 @@ picture-top:
 	test -s $(KEWANEE_ROP_BUILD)/final.def
 	klayout -zz -r scripts/layout_picture.py -rd def=$(KEWANEE_ROP_BUILD)/final.def -rd png=doc/img/kewanee_rop_final.png \
 	  -rd lefs="$(ROP_SLICE_LEF)" -rd size=900x660
+
+# doc/img/rop_slice_place.png and doc/img/kewanee_rop_place.png are written
+# by these targets from each level's placed database, which is not rebuilt
+# here.
+picture-place:
+	test -s $(ROP_SLICE_BUILD)/place.odb
+	DEF_DB=$(ROP_SLICE_BUILD)/place.odb DEF_OUT=$(ROP_SLICE_BUILD)/place.def openroad -no_init -exit scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=$(ROP_SLICE_BUILD)/place.def -rd png=doc/img/rop_slice_place.png \
+	  -rd size=800x600
+
+picture-place-top:
+	test -s $(KEWANEE_ROP_BUILD)/place.odb
+	DEF_DB=$(KEWANEE_ROP_BUILD)/place.odb DEF_OUT=$(KEWANEE_ROP_BUILD)/place.def openroad -no_init -exit scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=$(KEWANEE_ROP_BUILD)/place.def -rd png=doc/img/kewanee_rop_place.png \
+	  -rd lefs="$(ROP_SLICE_LEF)" -rd size=900x640

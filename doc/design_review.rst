@@ -89,8 +89,9 @@ ID   Failing case                                    Severity  Fix              
 F1   The die is 329.2 x 239.8 um (78,928 um2) for    serious   The outline is frozen from 54% starting         sign-off goals at both levels,
      about 32,800 um2 of cells and macros, because             utilization (goals of at most 70,000 um2 for    floorplan checks of both
      a 74.3 um spine strip at about 13% fill kept              the die and 14,000 um2 for the slice). The      levels, slice run 16
-     the die's aspect beside a 108 um tall slice.              slice is one row of four facing macro pairs,
-                                                               the spine 30 um wide.
+     the die's aspect beside a 108 um tall slice.              slice is one row of four facing macro pairs,    (open: slice setup, slice
+                                                               the spine 38 um wide (30 um did not route,      runs 17 and 18)
+                                                               top runs 12 to 14).
 F2   The top's n-well item finds about 2,200         serious   One tap master (``TAPCELL_ASAP7_75t_L``) at     top sign-off ``lvs``
      n-wells without a tap inside the slices, and              both levels. With the taps of top run 11
      the top's database holds no master of the                 swapped to it, ``lvs`` passed all 7 items.
@@ -143,8 +144,9 @@ P5   The power density was given over the slice      minor     The density is gi
 P6   The die width of the outline table did not      note      The table gives the snapped widths.             --
      add up.
 P7   The spine (30.24 um) is wider than the 10 um    note      The spine holds the top's own rows, so it is    floorplan check of the top
-     channel limit.                                            not a channel. The check holds it to 30 to
-                                                               31 um and the pair channel to 10 um.
+     channel limit.                                            not a channel. The check holds it to 38 to
+                                                               39 um (38.02 um since top run 14) and the
+                                                               pair channel to 10 um.
 ===  ==============================================  ========  ==============================================  ==============================
 
 4 Open risks

@@ -97,10 +97,10 @@ Item                                  Size
 ====================================  ======================
 Slice outline                         136.512 x 98.280 um
 Slice core (174 row pairs)            134.784 x 93.960 um
-Die                                   309.312 x 218.160 um
-Die area                              67,480 um2
-Aspect ratio                          1.42 : 1
-Spine strip between the pairs         30.240 um
+Die                                   317.088 x 218.160 um
+Die area                              69,176 um2
+Aspect ratio                          1.45 : 1
+Spine strip between the pairs         38.016 um
 Pair channel                          5.400 um
 South strip                           12.960 um
 West and east margins                 3.024 um
@@ -120,15 +120,15 @@ snapped to 0.432 um in x and 2.160 um in y.
 Copy          Position    Orientation  Origin (um)          Pin edge   Macro row
 ============  ==========  ===========  ===================  =========  ==========
 ``u_slice0``  southwest   R0           3.024, 12.960        east       north
-``u_slice1``  southeast   MY           169.776, 12.960      west       north
+``u_slice1``  southeast   MY           177.552, 12.960      west       north
 ``u_slice2``  northwest   MX           3.024, 116.640       east       south
-``u_slice3``  northeast   R180         169.776, 116.640     west       south
+``u_slice3``  northeast   R180         177.552, 116.640     west       south
 ============  ==========  ===========  ===================  =========  ==========
 
 The copies are placed FIRM. The top's own rows exist only in the spine strip
 and the south strip, and stand 1.08 um clear of the slices. They carry taps of
 the slices' own master, ``TAPCELL_ASAP7_75t_L``, every 25 um. The floorplan
-check holds the spine to 30 to 31 um and the pair channel to at most 10 um.
+check holds the spine to 38 to 39 um and the pair channel to at most 10 um.
 
 2.3 Block pins
 --------------
@@ -544,8 +544,10 @@ Top not signed off, ``lvs`` ``wells``      2,236 n-wells reported without a tap 
                                            copies (2,216 on top runs 8 and 9), while the slice's   run 15
                                            own run passes the item and the project's wells check
                                            passes on the same GDS
-Frozen outline not built                   die goal at most 70,000 um2, against 78,928 um2 built   top run 11
-                                           and 67,480 um2 derived for the frozen outline
+Frozen outline not built                   die goal at most 70,000 um2, against 78,928 um2 built   top run 11; slice
+                                           and 69,176 um2 placed in the frozen outline; the        run 17; top run 14
+                                           frozen outline's slice reads setup -196 ps at the end
+                                           of global route
 Thin hold at the fast corner, top          +4.31 ps on a scan path inside the spine, in the flow,  top run 11
                                            flat timing and sign-off alike
 Thin hold at the fast corner, slice        +3.57 ps in sign-off, +3.75 ps in the flow              slice run 15

@@ -467,17 +467,17 @@ is derived from the master.
 8.2 Die
 -------
 
-The die is derived from the slice outline, a spine strip of 30 um, the south
+The die is derived from the slice outline, a spine strip of 38 um, the south
 strip and the pair channel, as below. Slice origins are snapped to 0.432 um
 in x and 2.16 um in y.
 
 =============================================  =================
 Dimension                                      Size
 =============================================  =================
-Width, 2 x 3.024 + 2 x 136.512 + 30.240        309.312 um
+Width, 2 x 3.024 + 2 x 136.512 + 38.016        317.088 um
 Height, 12.96 + 98.28 + 5.40 + 98.28 + 3.24    218.160 um
-Area                                           67,480 um2
-Aspect ratio                                   1.42 : 1
+Area                                           69,176 um2
+Aspect ratio                                   1.45 : 1
 =============================================  =================
 
 The die area goal is at most 70,000 um2. It was derived from four slices at
@@ -486,15 +486,19 @@ The die area goal is at most 70,000 um2. It was derived from four slices at
 4,900 um2), and 10% for the pin strips and the spine's wide buses.
 
 The slice pairs sit west and east of a north-south spine strip. The two
-slices of a row stand 30.24 um apart across the spine, and the two slices
+slices of a row stand 38.02 um apart across the spine, and the two slices
 of a pair 5.40 um apart, inside the 10 um channel limit. The spine holds the
 top's own rows, so it is not a channel. The floorplan check holds the spine
-to 30 to 31 um and the pair channel to at most 10 um. A south strip 12.96 um tall runs along the whole south
+to 38 to 39 um and the pair channel to at most 10 um. A 30 um spine was
+planned first: about 1,590 nets crossed its south end on about 1,460
+vertical tracks, and the best of its placements left 50 overflowed tiles in
+the global router's 30-iteration probe (top runs 12 and 13). At 38 um the
+probe ends with none (top run 14). A south strip 12.96 um tall runs along the whole south
 edge under the slices. It holds the clock and reset roots and the APB logic
 at the corner, and the rasterizer and shader input registers at the spine.
 Standard-cell rows exist only in the spine and the south strip, and stand
-1.08 um clear of the slices. Their cells fill 31% of the rows after
-placement (top run 12).
+1.08 um clear of the slices. Their cells fill 26% of the rows after
+placement (top run 14).
 
 The 585 rasterizer and shader pins sit on the south edge within the spine's
 width, over 29 um on M3, M5 and M7, which is about 0.15 um per pin on each

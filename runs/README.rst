@@ -105,6 +105,9 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 11   a4992bd     route     -18.98    -35.29    0.27      0         0      --
 11   a4992bd     eco       +14.04    0         4.31      0         0      56,434
 12   0e0035c     place     +14.42    0         7.66      3,889     --     --
+13a  f0a7988     place     +2.28     0         3.90      148,635*  --     --
+13d  f0a7988     place     +0.57     0         5.02      92,154*   --     --
+14   86e3d2a     place     +13.39    0         4.90      0         --     --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 3 were made on 2026-12-24, runs 4 to 6 on 2026-12-25. Hold is
@@ -136,4 +139,7 @@ driver at each slice's pin (``top_11_slice_views_drivers.rst``), read the
 same way as run 10. Run 12 is the top in the frozen outline, to placement
 on the clock-tree abstract of slice run 16, its overflow that of the
 placement probe with 30 iterations; the variants of its capture region are
-in its record (``top_12_frozen_outline.rst``).
+in its record (``top_12_frozen_outline.rst``). Run 13 places the outstanding
+map in regions (``top_13_outstanding_map.rst``; overflow marked * is that of
+the five-pass probe). Run 14 widens the spine to 38 um
+(``top_14_spine_38.rst``); its overflow is that of the 30-iteration probe.

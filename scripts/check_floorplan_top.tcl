@@ -32,7 +32,7 @@ proc verdict {ok item detail} {
 
 set aspect_range   {1.3 1.5}
 set channel_limit  10.0
-set spine_range    {30.0 31.0}
+set spine_range    {38.0 39.0}
 set die_area_limit 70000.0
 set fanout_limit   15.0
 set chain_limit    500

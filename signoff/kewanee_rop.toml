@@ -153,171 +153,222 @@ reason = "the raw APB reset blocks every answer, because the master abandons its
 # centred on the die. pdn.tcl writes the same list into the build folder.
 [power]
 sources.VDD = [
-  ["M9", 17.580, 9.247], ["M9", 17.580, 14.580], ["M9", 17.580, 19.913], ["M9", 23.580, 9.247],
-  ["M9", 23.580, 14.580], ["M9", 23.580, 19.913], ["M9", 71.580, 9.247], ["M9", 71.580, 14.580],
-  ["M9", 71.580, 19.913], ["M9", 77.580, 9.247], ["M9", 77.580, 14.580], ["M9", 77.580, 19.913],
-  ["M9", 125.580, 9.247], ["M9", 125.580, 14.580], ["M9", 125.580, 19.913], ["M9", 131.580, 9.247],
-  ["M9", 131.580, 14.580], ["M9", 131.580, 19.913], ["M9", 179.580, 9.247], ["M9", 179.580, 14.580],
-  ["M9", 179.580, 19.913], ["M9", 185.580, 9.247], ["M9", 185.580, 14.580], ["M9", 185.580, 19.913],
-  ["M9", 233.580, 9.247], ["M9", 233.580, 14.580], ["M9", 233.580, 19.913], ["M9", 239.580, 9.247],
-  ["M9", 239.580, 14.580], ["M9", 239.580, 19.913], ["M9", 287.580, 9.247], ["M9", 287.580, 14.580],
-  ["M9", 287.580, 19.913], ["M9", 293.580, 9.247], ["M9", 293.580, 14.580], ["M9", 293.580, 19.913],
-  ["M9", 41.580, 36.247], ["M9", 41.580, 41.580], ["M9", 41.580, 46.913], ["M9", 47.580, 36.247],
-  ["M9", 47.580, 41.580], ["M9", 47.580, 46.913], ["M9", 53.580, 36.247], ["M9", 53.580, 41.580],
-  ["M9", 53.580, 46.913], ["M9", 95.580, 36.247], ["M9", 95.580, 41.580], ["M9", 95.580, 46.913],
-  ["M9", 101.580, 36.247], ["M9", 101.580, 41.580], ["M9", 101.580, 46.913], ["M9", 107.580, 36.247],
-  ["M9", 107.580, 41.580], ["M9", 107.580, 46.913], ["M9", 149.580, 36.247], ["M9", 149.580, 41.580],
-  ["M9", 149.580, 46.913], ["M9", 155.580, 36.247], ["M9", 155.580, 41.580], ["M9", 155.580, 46.913],
-  ["M9", 161.580, 36.247], ["M9", 161.580, 41.580], ["M9", 161.580, 46.913], ["M9", 203.580, 36.247],
-  ["M9", 203.580, 41.580], ["M9", 203.580, 46.913], ["M9", 209.580, 36.247], ["M9", 209.580, 41.580],
-  ["M9", 209.580, 46.913], ["M9", 215.580, 36.247], ["M9", 215.580, 41.580], ["M9", 215.580, 46.913],
-  ["M9", 257.580, 36.247], ["M9", 257.580, 41.580], ["M9", 257.580, 46.913], ["M9", 263.580, 36.247],
-  ["M9", 263.580, 41.580], ["M9", 263.580, 46.913], ["M9", 269.580, 36.247], ["M9", 269.580, 41.580],
-  ["M9", 269.580, 46.913], ["M9", 17.580, 63.247], ["M9", 17.580, 68.580], ["M9", 17.580, 73.913],
-  ["M9", 23.580, 63.247], ["M9", 23.580, 68.580], ["M9", 23.580, 73.913], ["M9", 71.580, 63.247],
-  ["M9", 71.580, 68.580], ["M9", 71.580, 73.913], ["M9", 77.580, 63.247], ["M9", 77.580, 68.580],
-  ["M9", 77.580, 73.913], ["M9", 125.580, 63.247], ["M9", 125.580, 68.580], ["M9", 125.580, 73.913],
-  ["M9", 131.580, 63.247], ["M9", 131.580, 68.580], ["M9", 131.580, 73.913], ["M9", 179.580, 63.247],
-  ["M9", 179.580, 68.580], ["M9", 179.580, 73.913], ["M9", 185.580, 63.247], ["M9", 185.580, 68.580],
-  ["M9", 185.580, 73.913], ["M9", 233.580, 63.247], ["M9", 233.580, 68.580], ["M9", 233.580, 73.913],
-  ["M9", 239.580, 63.247], ["M9", 239.580, 68.580], ["M9", 239.580, 73.913], ["M9", 287.580, 63.247],
-  ["M9", 287.580, 68.580], ["M9", 287.580, 73.913], ["M9", 293.580, 63.247], ["M9", 293.580, 68.580],
-  ["M9", 293.580, 73.913], ["M9", 41.580, 90.247], ["M9", 41.580, 95.580], ["M9", 41.580, 100.913],
-  ["M9", 47.580, 90.247], ["M9", 47.580, 95.580], ["M9", 47.580, 100.913], ["M9", 53.580, 90.247],
-  ["M9", 53.580, 95.580], ["M9", 53.580, 100.913], ["M9", 95.580, 90.247], ["M9", 95.580, 95.580],
-  ["M9", 95.580, 100.913], ["M9", 101.580, 90.247], ["M9", 101.580, 95.580], ["M9", 101.580, 100.913],
-  ["M9", 107.580, 90.247], ["M9", 107.580, 95.580], ["M9", 107.580, 100.913], ["M9", 149.580, 90.247],
-  ["M9", 149.580, 95.580], ["M9", 149.580, 100.913], ["M9", 155.580, 90.247], ["M9", 155.580, 95.580],
-  ["M9", 155.580, 100.913], ["M9", 161.580, 90.247], ["M9", 161.580, 95.580], ["M9", 161.580, 100.913],
-  ["M9", 203.580, 90.247], ["M9", 203.580, 95.580], ["M9", 203.580, 100.913], ["M9", 209.580, 90.247],
-  ["M9", 209.580, 95.580], ["M9", 209.580, 100.913], ["M9", 215.580, 90.247], ["M9", 215.580, 95.580],
-  ["M9", 215.580, 100.913], ["M9", 257.580, 90.247], ["M9", 257.580, 95.580], ["M9", 257.580, 100.913],
-  ["M9", 263.580, 90.247], ["M9", 263.580, 95.580], ["M9", 263.580, 100.913], ["M9", 269.580, 90.247],
-  ["M9", 269.580, 95.580], ["M9", 269.580, 100.913], ["M9", 17.580, 117.247], ["M9", 17.580, 122.580],
-  ["M9", 17.580, 127.913], ["M9", 23.580, 117.247], ["M9", 23.580, 122.580], ["M9", 23.580, 127.913],
-  ["M9", 71.580, 117.247], ["M9", 71.580, 122.580], ["M9", 71.580, 127.913], ["M9", 77.580, 117.247],
-  ["M9", 77.580, 122.580], ["M9", 77.580, 127.913], ["M9", 125.580, 117.247], ["M9", 125.580, 122.580],
-  ["M9", 125.580, 127.913], ["M9", 131.580, 117.247], ["M9", 131.580, 122.580], ["M9", 131.580, 127.913],
-  ["M9", 179.580, 117.247], ["M9", 179.580, 122.580], ["M9", 179.580, 127.913], ["M9", 185.580, 117.247],
-  ["M9", 185.580, 122.580], ["M9", 185.580, 127.913], ["M9", 233.580, 117.247], ["M9", 233.580, 122.580],
-  ["M9", 233.580, 127.913], ["M9", 239.580, 117.247], ["M9", 239.580, 122.580], ["M9", 239.580, 127.913],
-  ["M9", 287.580, 117.247], ["M9", 287.580, 122.580], ["M9", 287.580, 127.913], ["M9", 293.580, 117.247],
-  ["M9", 293.580, 122.580], ["M9", 293.580, 127.913], ["M9", 41.580, 144.247], ["M9", 41.580, 149.580],
-  ["M9", 41.580, 154.913], ["M9", 47.580, 144.247], ["M9", 47.580, 149.580], ["M9", 47.580, 154.913],
-  ["M9", 53.580, 144.247], ["M9", 53.580, 149.580], ["M9", 53.580, 154.913], ["M9", 95.580, 144.247],
-  ["M9", 95.580, 149.580], ["M9", 95.580, 154.913], ["M9", 101.580, 144.247], ["M9", 101.580, 149.580],
-  ["M9", 101.580, 154.913], ["M9", 107.580, 144.247], ["M9", 107.580, 149.580], ["M9", 107.580, 154.913],
-  ["M9", 149.580, 144.247], ["M9", 149.580, 149.580], ["M9", 149.580, 154.913], ["M9", 155.580, 144.247],
-  ["M9", 155.580, 149.580], ["M9", 155.580, 154.913], ["M9", 161.580, 144.247], ["M9", 161.580, 149.580],
-  ["M9", 161.580, 154.913], ["M9", 203.580, 144.247], ["M9", 203.580, 149.580], ["M9", 203.580, 154.913],
-  ["M9", 209.580, 144.247], ["M9", 209.580, 149.580], ["M9", 209.580, 154.913], ["M9", 215.580, 144.247],
-  ["M9", 215.580, 149.580], ["M9", 215.580, 154.913], ["M9", 257.580, 144.247], ["M9", 257.580, 149.580],
-  ["M9", 257.580, 154.913], ["M9", 263.580, 144.247], ["M9", 263.580, 149.580], ["M9", 263.580, 154.913],
-  ["M9", 269.580, 144.247], ["M9", 269.580, 149.580], ["M9", 269.580, 154.913], ["M9", 17.580, 171.247],
-  ["M9", 17.580, 176.580], ["M9", 17.580, 181.913], ["M9", 23.580, 171.247], ["M9", 23.580, 176.580],
-  ["M9", 23.580, 181.913], ["M9", 71.580, 171.247], ["M9", 71.580, 176.580], ["M9", 71.580, 181.913],
-  ["M9", 77.580, 171.247], ["M9", 77.580, 176.580], ["M9", 77.580, 181.913], ["M9", 125.580, 171.247],
-  ["M9", 125.580, 176.580], ["M9", 125.580, 181.913], ["M9", 131.580, 171.247], ["M9", 131.580, 176.580],
-  ["M9", 131.580, 181.913], ["M9", 179.580, 171.247], ["M9", 179.580, 176.580], ["M9", 179.580, 181.913],
-  ["M9", 185.580, 171.247], ["M9", 185.580, 176.580], ["M9", 185.580, 181.913], ["M9", 233.580, 171.247],
-  ["M9", 233.580, 176.580], ["M9", 233.580, 181.913], ["M9", 239.580, 171.247], ["M9", 239.580, 176.580],
-  ["M9", 239.580, 181.913], ["M9", 287.580, 171.247], ["M9", 287.580, 176.580], ["M9", 287.580, 181.913],
-  ["M9", 293.580, 171.247], ["M9", 293.580, 176.580], ["M9", 293.580, 181.913], ["M9", 41.580, 198.247],
-  ["M9", 41.580, 203.580], ["M9", 41.580, 208.913], ["M9", 47.580, 198.247], ["M9", 47.580, 203.580],
-  ["M9", 47.580, 208.913], ["M9", 53.580, 198.247], ["M9", 53.580, 203.580], ["M9", 53.580, 208.913],
-  ["M9", 95.580, 198.247], ["M9", 95.580, 203.580], ["M9", 95.580, 208.913], ["M9", 101.580, 198.247],
-  ["M9", 101.580, 203.580], ["M9", 101.580, 208.913], ["M9", 107.580, 198.247], ["M9", 107.580, 203.580],
-  ["M9", 107.580, 208.913], ["M9", 149.580, 198.247], ["M9", 149.580, 203.580], ["M9", 149.580, 208.913],
-  ["M9", 155.580, 198.247], ["M9", 155.580, 203.580], ["M9", 155.580, 208.913], ["M9", 161.580, 198.247],
-  ["M9", 161.580, 203.580], ["M9", 161.580, 208.913], ["M9", 203.580, 198.247], ["M9", 203.580, 203.580],
-  ["M9", 203.580, 208.913], ["M9", 209.580, 198.247], ["M9", 209.580, 203.580], ["M9", 209.580, 208.913],
-  ["M9", 215.580, 198.247], ["M9", 215.580, 203.580], ["M9", 215.580, 208.913], ["M9", 257.580, 198.247],
-  ["M9", 257.580, 203.580], ["M9", 257.580, 208.913], ["M9", 263.580, 198.247], ["M9", 263.580, 203.580],
-  ["M9", 263.580, 208.913], ["M9", 269.580, 198.247], ["M9", 269.580, 203.580], ["M9", 269.580, 208.913]
+  ["M9", 5.580, 9.247], ["M9", 5.580, 14.580], ["M9", 5.580, 19.913], ["M9", 11.580, 9.247],
+  ["M9", 11.580, 14.580], ["M9", 11.580, 19.913], ["M9", 17.580, 9.247], ["M9", 17.580, 14.580],
+  ["M9", 17.580, 19.913], ["M9", 59.580, 9.247], ["M9", 59.580, 14.580], ["M9", 59.580, 19.913],
+  ["M9", 65.580, 9.247], ["M9", 65.580, 14.580], ["M9", 65.580, 19.913], ["M9", 71.580, 9.247],
+  ["M9", 71.580, 14.580], ["M9", 71.580, 19.913], ["M9", 113.580, 9.247], ["M9", 113.580, 14.580],
+  ["M9", 113.580, 19.913], ["M9", 119.580, 9.247], ["M9", 119.580, 14.580], ["M9", 119.580, 19.913],
+  ["M9", 125.580, 9.247], ["M9", 125.580, 14.580], ["M9", 125.580, 19.913], ["M9", 167.580, 9.247],
+  ["M9", 167.580, 14.580], ["M9", 167.580, 19.913], ["M9", 173.580, 9.247], ["M9", 173.580, 14.580],
+  ["M9", 173.580, 19.913], ["M9", 179.580, 9.247], ["M9", 179.580, 14.580], ["M9", 179.580, 19.913],
+  ["M9", 221.580, 9.247], ["M9", 221.580, 14.580], ["M9", 221.580, 19.913], ["M9", 227.580, 9.247],
+  ["M9", 227.580, 14.580], ["M9", 227.580, 19.913], ["M9", 233.580, 9.247], ["M9", 233.580, 14.580],
+  ["M9", 233.580, 19.913], ["M9", 275.580, 9.247], ["M9", 275.580, 14.580], ["M9", 275.580, 19.913],
+  ["M9", 281.580, 9.247], ["M9", 281.580, 14.580], ["M9", 281.580, 19.913], ["M9", 287.580, 9.247],
+  ["M9", 287.580, 14.580], ["M9", 287.580, 19.913], ["M9", 29.580, 36.247], ["M9", 29.580, 41.580],
+  ["M9", 29.580, 46.913], ["M9", 35.580, 36.247], ["M9", 35.580, 41.580], ["M9", 35.580, 46.913],
+  ["M9", 41.580, 36.247], ["M9", 41.580, 41.580], ["M9", 41.580, 46.913], ["M9", 83.580, 36.247],
+  ["M9", 83.580, 41.580], ["M9", 83.580, 46.913], ["M9", 89.580, 36.247], ["M9", 89.580, 41.580],
+  ["M9", 89.580, 46.913], ["M9", 95.580, 36.247], ["M9", 95.580, 41.580], ["M9", 95.580, 46.913],
+  ["M9", 137.580, 36.247], ["M9", 137.580, 41.580], ["M9", 137.580, 46.913], ["M9", 143.580, 36.247],
+  ["M9", 143.580, 41.580], ["M9", 143.580, 46.913], ["M9", 149.580, 36.247], ["M9", 149.580, 41.580],
+  ["M9", 149.580, 46.913], ["M9", 191.580, 36.247], ["M9", 191.580, 41.580], ["M9", 191.580, 46.913],
+  ["M9", 197.580, 36.247], ["M9", 197.580, 41.580], ["M9", 197.580, 46.913], ["M9", 203.580, 36.247],
+  ["M9", 203.580, 41.580], ["M9", 203.580, 46.913], ["M9", 245.580, 36.247], ["M9", 245.580, 41.580],
+  ["M9", 245.580, 46.913], ["M9", 251.580, 36.247], ["M9", 251.580, 41.580], ["M9", 251.580, 46.913],
+  ["M9", 257.580, 36.247], ["M9", 257.580, 41.580], ["M9", 257.580, 46.913], ["M9", 299.580, 36.247],
+  ["M9", 299.580, 41.580], ["M9", 299.580, 46.913], ["M9", 305.580, 36.247], ["M9", 305.580, 41.580],
+  ["M9", 305.580, 46.913], ["M9", 311.580, 36.247], ["M9", 311.580, 41.580], ["M9", 311.580, 46.913],
+  ["M9", 5.580, 63.247], ["M9", 5.580, 68.580], ["M9", 5.580, 73.913], ["M9", 11.580, 63.247],
+  ["M9", 11.580, 68.580], ["M9", 11.580, 73.913], ["M9", 17.580, 63.247], ["M9", 17.580, 68.580],
+  ["M9", 17.580, 73.913], ["M9", 59.580, 63.247], ["M9", 59.580, 68.580], ["M9", 59.580, 73.913],
+  ["M9", 65.580, 63.247], ["M9", 65.580, 68.580], ["M9", 65.580, 73.913], ["M9", 71.580, 63.247],
+  ["M9", 71.580, 68.580], ["M9", 71.580, 73.913], ["M9", 113.580, 63.247], ["M9", 113.580, 68.580],
+  ["M9", 113.580, 73.913], ["M9", 119.580, 63.247], ["M9", 119.580, 68.580], ["M9", 119.580, 73.913],
+  ["M9", 125.580, 63.247], ["M9", 125.580, 68.580], ["M9", 125.580, 73.913], ["M9", 167.580, 63.247],
+  ["M9", 167.580, 68.580], ["M9", 167.580, 73.913], ["M9", 173.580, 63.247], ["M9", 173.580, 68.580],
+  ["M9", 173.580, 73.913], ["M9", 179.580, 63.247], ["M9", 179.580, 68.580], ["M9", 179.580, 73.913],
+  ["M9", 221.580, 63.247], ["M9", 221.580, 68.580], ["M9", 221.580, 73.913], ["M9", 227.580, 63.247],
+  ["M9", 227.580, 68.580], ["M9", 227.580, 73.913], ["M9", 233.580, 63.247], ["M9", 233.580, 68.580],
+  ["M9", 233.580, 73.913], ["M9", 275.580, 63.247], ["M9", 275.580, 68.580], ["M9", 275.580, 73.913],
+  ["M9", 281.580, 63.247], ["M9", 281.580, 68.580], ["M9", 281.580, 73.913], ["M9", 287.580, 63.247],
+  ["M9", 287.580, 68.580], ["M9", 287.580, 73.913], ["M9", 29.580, 90.247], ["M9", 29.580, 95.580],
+  ["M9", 29.580, 100.913], ["M9", 35.580, 90.247], ["M9", 35.580, 95.580], ["M9", 35.580, 100.913],
+  ["M9", 41.580, 90.247], ["M9", 41.580, 95.580], ["M9", 41.580, 100.913], ["M9", 83.580, 90.247],
+  ["M9", 83.580, 95.580], ["M9", 83.580, 100.913], ["M9", 89.580, 90.247], ["M9", 89.580, 95.580],
+  ["M9", 89.580, 100.913], ["M9", 95.580, 90.247], ["M9", 95.580, 95.580], ["M9", 95.580, 100.913],
+  ["M9", 137.580, 90.247], ["M9", 137.580, 95.580], ["M9", 137.580, 100.913], ["M9", 143.580, 90.247],
+  ["M9", 143.580, 95.580], ["M9", 143.580, 100.913], ["M9", 149.580, 90.247], ["M9", 149.580, 95.580],
+  ["M9", 149.580, 100.913], ["M9", 191.580, 90.247], ["M9", 191.580, 95.580], ["M9", 191.580, 100.913],
+  ["M9", 197.580, 90.247], ["M9", 197.580, 95.580], ["M9", 197.580, 100.913], ["M9", 203.580, 90.247],
+  ["M9", 203.580, 95.580], ["M9", 203.580, 100.913], ["M9", 245.580, 90.247], ["M9", 245.580, 95.580],
+  ["M9", 245.580, 100.913], ["M9", 251.580, 90.247], ["M9", 251.580, 95.580], ["M9", 251.580, 100.913],
+  ["M9", 257.580, 90.247], ["M9", 257.580, 95.580], ["M9", 257.580, 100.913], ["M9", 299.580, 90.247],
+  ["M9", 299.580, 95.580], ["M9", 299.580, 100.913], ["M9", 305.580, 90.247], ["M9", 305.580, 95.580],
+  ["M9", 305.580, 100.913], ["M9", 311.580, 90.247], ["M9", 311.580, 95.580], ["M9", 311.580, 100.913],
+  ["M9", 5.580, 117.247], ["M9", 5.580, 122.580], ["M9", 5.580, 127.913], ["M9", 11.580, 117.247],
+  ["M9", 11.580, 122.580], ["M9", 11.580, 127.913], ["M9", 17.580, 117.247], ["M9", 17.580, 122.580],
+  ["M9", 17.580, 127.913], ["M9", 59.580, 117.247], ["M9", 59.580, 122.580], ["M9", 59.580, 127.913],
+  ["M9", 65.580, 117.247], ["M9", 65.580, 122.580], ["M9", 65.580, 127.913], ["M9", 71.580, 117.247],
+  ["M9", 71.580, 122.580], ["M9", 71.580, 127.913], ["M9", 113.580, 117.247], ["M9", 113.580, 122.580],
+  ["M9", 113.580, 127.913], ["M9", 119.580, 117.247], ["M9", 119.580, 122.580], ["M9", 119.580, 127.913],
+  ["M9", 125.580, 117.247], ["M9", 125.580, 122.580], ["M9", 125.580, 127.913], ["M9", 167.580, 117.247],
+  ["M9", 167.580, 122.580], ["M9", 167.580, 127.913], ["M9", 173.580, 117.247], ["M9", 173.580, 122.580],
+  ["M9", 173.580, 127.913], ["M9", 179.580, 117.247], ["M9", 179.580, 122.580], ["M9", 179.580, 127.913],
+  ["M9", 221.580, 117.247], ["M9", 221.580, 122.580], ["M9", 221.580, 127.913], ["M9", 227.580, 117.247],
+  ["M9", 227.580, 122.580], ["M9", 227.580, 127.913], ["M9", 233.580, 117.247], ["M9", 233.580, 122.580],
+  ["M9", 233.580, 127.913], ["M9", 275.580, 117.247], ["M9", 275.580, 122.580], ["M9", 275.580, 127.913],
+  ["M9", 281.580, 117.247], ["M9", 281.580, 122.580], ["M9", 281.580, 127.913], ["M9", 287.580, 117.247],
+  ["M9", 287.580, 122.580], ["M9", 287.580, 127.913], ["M9", 29.580, 144.247], ["M9", 29.580, 149.580],
+  ["M9", 29.580, 154.913], ["M9", 35.580, 144.247], ["M9", 35.580, 149.580], ["M9", 35.580, 154.913],
+  ["M9", 41.580, 144.247], ["M9", 41.580, 149.580], ["M9", 41.580, 154.913], ["M9", 83.580, 144.247],
+  ["M9", 83.580, 149.580], ["M9", 83.580, 154.913], ["M9", 89.580, 144.247], ["M9", 89.580, 149.580],
+  ["M9", 89.580, 154.913], ["M9", 95.580, 144.247], ["M9", 95.580, 149.580], ["M9", 95.580, 154.913],
+  ["M9", 137.580, 144.247], ["M9", 137.580, 149.580], ["M9", 137.580, 154.913], ["M9", 143.580, 144.247],
+  ["M9", 143.580, 149.580], ["M9", 143.580, 154.913], ["M9", 149.580, 144.247], ["M9", 149.580, 149.580],
+  ["M9", 149.580, 154.913], ["M9", 191.580, 144.247], ["M9", 191.580, 149.580], ["M9", 191.580, 154.913],
+  ["M9", 197.580, 144.247], ["M9", 197.580, 149.580], ["M9", 197.580, 154.913], ["M9", 203.580, 144.247],
+  ["M9", 203.580, 149.580], ["M9", 203.580, 154.913], ["M9", 245.580, 144.247], ["M9", 245.580, 149.580],
+  ["M9", 245.580, 154.913], ["M9", 251.580, 144.247], ["M9", 251.580, 149.580], ["M9", 251.580, 154.913],
+  ["M9", 257.580, 144.247], ["M9", 257.580, 149.580], ["M9", 257.580, 154.913], ["M9", 299.580, 144.247],
+  ["M9", 299.580, 149.580], ["M9", 299.580, 154.913], ["M9", 305.580, 144.247], ["M9", 305.580, 149.580],
+  ["M9", 305.580, 154.913], ["M9", 311.580, 144.247], ["M9", 311.580, 149.580], ["M9", 311.580, 154.913],
+  ["M9", 5.580, 171.247], ["M9", 5.580, 176.580], ["M9", 5.580, 181.913], ["M9", 11.580, 171.247],
+  ["M9", 11.580, 176.580], ["M9", 11.580, 181.913], ["M9", 17.580, 171.247], ["M9", 17.580, 176.580],
+  ["M9", 17.580, 181.913], ["M9", 59.580, 171.247], ["M9", 59.580, 176.580], ["M9", 59.580, 181.913],
+  ["M9", 65.580, 171.247], ["M9", 65.580, 176.580], ["M9", 65.580, 181.913], ["M9", 71.580, 171.247],
+  ["M9", 71.580, 176.580], ["M9", 71.580, 181.913], ["M9", 113.580, 171.247], ["M9", 113.580, 176.580],
+  ["M9", 113.580, 181.913], ["M9", 119.580, 171.247], ["M9", 119.580, 176.580], ["M9", 119.580, 181.913],
+  ["M9", 125.580, 171.247], ["M9", 125.580, 176.580], ["M9", 125.580, 181.913], ["M9", 167.580, 171.247],
+  ["M9", 167.580, 176.580], ["M9", 167.580, 181.913], ["M9", 173.580, 171.247], ["M9", 173.580, 176.580],
+  ["M9", 173.580, 181.913], ["M9", 179.580, 171.247], ["M9", 179.580, 176.580], ["M9", 179.580, 181.913],
+  ["M9", 221.580, 171.247], ["M9", 221.580, 176.580], ["M9", 221.580, 181.913], ["M9", 227.580, 171.247],
+  ["M9", 227.580, 176.580], ["M9", 227.580, 181.913], ["M9", 233.580, 171.247], ["M9", 233.580, 176.580],
+  ["M9", 233.580, 181.913], ["M9", 275.580, 171.247], ["M9", 275.580, 176.580], ["M9", 275.580, 181.913],
+  ["M9", 281.580, 171.247], ["M9", 281.580, 176.580], ["M9", 281.580, 181.913], ["M9", 287.580, 171.247],
+  ["M9", 287.580, 176.580], ["M9", 287.580, 181.913], ["M9", 29.580, 198.247], ["M9", 29.580, 203.580],
+  ["M9", 29.580, 208.913], ["M9", 35.580, 198.247], ["M9", 35.580, 203.580], ["M9", 35.580, 208.913],
+  ["M9", 41.580, 198.247], ["M9", 41.580, 203.580], ["M9", 41.580, 208.913], ["M9", 83.580, 198.247],
+  ["M9", 83.580, 203.580], ["M9", 83.580, 208.913], ["M9", 89.580, 198.247], ["M9", 89.580, 203.580],
+  ["M9", 89.580, 208.913], ["M9", 95.580, 198.247], ["M9", 95.580, 203.580], ["M9", 95.580, 208.913],
+  ["M9", 137.580, 198.247], ["M9", 137.580, 203.580], ["M9", 137.580, 208.913], ["M9", 143.580, 198.247],
+  ["M9", 143.580, 203.580], ["M9", 143.580, 208.913], ["M9", 149.580, 198.247], ["M9", 149.580, 203.580],
+  ["M9", 149.580, 208.913], ["M9", 191.580, 198.247], ["M9", 191.580, 203.580], ["M9", 191.580, 208.913],
+  ["M9", 197.580, 198.247], ["M9", 197.580, 203.580], ["M9", 197.580, 208.913], ["M9", 203.580, 198.247],
+  ["M9", 203.580, 203.580], ["M9", 203.580, 208.913], ["M9", 245.580, 198.247], ["M9", 245.580, 203.580],
+  ["M9", 245.580, 208.913], ["M9", 251.580, 198.247], ["M9", 251.580, 203.580], ["M9", 251.580, 208.913],
+  ["M9", 257.580, 198.247], ["M9", 257.580, 203.580], ["M9", 257.580, 208.913], ["M9", 299.580, 198.247],
+  ["M9", 299.580, 203.580], ["M9", 299.580, 208.913], ["M9", 305.580, 198.247], ["M9", 305.580, 203.580],
+  ["M9", 305.580, 208.913], ["M9", 311.580, 198.247], ["M9", 311.580, 203.580], ["M9", 311.580, 208.913]
 ]
 sources.VSS = [
-  ["M9", 44.580, 9.247], ["M9", 44.580, 14.580], ["M9", 44.580, 19.913], ["M9", 50.580, 9.247],
-  ["M9", 50.580, 14.580], ["M9", 50.580, 19.913], ["M9", 98.580, 9.247], ["M9", 98.580, 14.580],
-  ["M9", 98.580, 19.913], ["M9", 104.580, 9.247], ["M9", 104.580, 14.580], ["M9", 104.580, 19.913],
-  ["M9", 152.580, 9.247], ["M9", 152.580, 14.580], ["M9", 152.580, 19.913], ["M9", 158.580, 9.247],
-  ["M9", 158.580, 14.580], ["M9", 158.580, 19.913], ["M9", 206.580, 9.247], ["M9", 206.580, 14.580],
-  ["M9", 206.580, 19.913], ["M9", 212.580, 9.247], ["M9", 212.580, 14.580], ["M9", 212.580, 19.913],
-  ["M9", 260.580, 9.247], ["M9", 260.580, 14.580], ["M9", 260.580, 19.913], ["M9", 266.580, 9.247],
-  ["M9", 266.580, 14.580], ["M9", 266.580, 19.913], ["M9", 14.580, 36.247], ["M9", 14.580, 41.580],
-  ["M9", 14.580, 46.913], ["M9", 20.580, 36.247], ["M9", 20.580, 41.580], ["M9", 20.580, 46.913],
-  ["M9", 26.580, 36.247], ["M9", 26.580, 41.580], ["M9", 26.580, 46.913], ["M9", 68.580, 36.247],
-  ["M9", 68.580, 41.580], ["M9", 68.580, 46.913], ["M9", 74.580, 36.247], ["M9", 74.580, 41.580],
-  ["M9", 74.580, 46.913], ["M9", 80.580, 36.247], ["M9", 80.580, 41.580], ["M9", 80.580, 46.913],
-  ["M9", 122.580, 36.247], ["M9", 122.580, 41.580], ["M9", 122.580, 46.913], ["M9", 128.580, 36.247],
-  ["M9", 128.580, 41.580], ["M9", 128.580, 46.913], ["M9", 134.580, 36.247], ["M9", 134.580, 41.580],
-  ["M9", 134.580, 46.913], ["M9", 176.580, 36.247], ["M9", 176.580, 41.580], ["M9", 176.580, 46.913],
-  ["M9", 182.580, 36.247], ["M9", 182.580, 41.580], ["M9", 182.580, 46.913], ["M9", 188.580, 36.247],
-  ["M9", 188.580, 41.580], ["M9", 188.580, 46.913], ["M9", 230.580, 36.247], ["M9", 230.580, 41.580],
-  ["M9", 230.580, 46.913], ["M9", 236.580, 36.247], ["M9", 236.580, 41.580], ["M9", 236.580, 46.913],
-  ["M9", 242.580, 36.247], ["M9", 242.580, 41.580], ["M9", 242.580, 46.913], ["M9", 284.580, 36.247],
-  ["M9", 284.580, 41.580], ["M9", 284.580, 46.913], ["M9", 290.580, 36.247], ["M9", 290.580, 41.580],
-  ["M9", 290.580, 46.913], ["M9", 296.580, 36.247], ["M9", 296.580, 41.580], ["M9", 296.580, 46.913],
-  ["M9", 44.580, 63.247], ["M9", 44.580, 68.580], ["M9", 44.580, 73.913], ["M9", 50.580, 63.247],
-  ["M9", 50.580, 68.580], ["M9", 50.580, 73.913], ["M9", 98.580, 63.247], ["M9", 98.580, 68.580],
-  ["M9", 98.580, 73.913], ["M9", 104.580, 63.247], ["M9", 104.580, 68.580], ["M9", 104.580, 73.913],
-  ["M9", 152.580, 63.247], ["M9", 152.580, 68.580], ["M9", 152.580, 73.913], ["M9", 158.580, 63.247],
-  ["M9", 158.580, 68.580], ["M9", 158.580, 73.913], ["M9", 206.580, 63.247], ["M9", 206.580, 68.580],
-  ["M9", 206.580, 73.913], ["M9", 212.580, 63.247], ["M9", 212.580, 68.580], ["M9", 212.580, 73.913],
-  ["M9", 260.580, 63.247], ["M9", 260.580, 68.580], ["M9", 260.580, 73.913], ["M9", 266.580, 63.247],
-  ["M9", 266.580, 68.580], ["M9", 266.580, 73.913], ["M9", 14.580, 90.247], ["M9", 14.580, 95.580],
-  ["M9", 14.580, 100.913], ["M9", 20.580, 90.247], ["M9", 20.580, 95.580], ["M9", 20.580, 100.913],
-  ["M9", 26.580, 90.247], ["M9", 26.580, 95.580], ["M9", 26.580, 100.913], ["M9", 68.580, 90.247],
-  ["M9", 68.580, 95.580], ["M9", 68.580, 100.913], ["M9", 74.580, 90.247], ["M9", 74.580, 95.580],
-  ["M9", 74.580, 100.913], ["M9", 80.580, 90.247], ["M9", 80.580, 95.580], ["M9", 80.580, 100.913],
-  ["M9", 122.580, 90.247], ["M9", 122.580, 95.580], ["M9", 122.580, 100.913], ["M9", 128.580, 90.247],
-  ["M9", 128.580, 95.580], ["M9", 128.580, 100.913], ["M9", 134.580, 90.247], ["M9", 134.580, 95.580],
-  ["M9", 134.580, 100.913], ["M9", 176.580, 90.247], ["M9", 176.580, 95.580], ["M9", 176.580, 100.913],
-  ["M9", 182.580, 90.247], ["M9", 182.580, 95.580], ["M9", 182.580, 100.913], ["M9", 188.580, 90.247],
-  ["M9", 188.580, 95.580], ["M9", 188.580, 100.913], ["M9", 230.580, 90.247], ["M9", 230.580, 95.580],
-  ["M9", 230.580, 100.913], ["M9", 236.580, 90.247], ["M9", 236.580, 95.580], ["M9", 236.580, 100.913],
-  ["M9", 242.580, 90.247], ["M9", 242.580, 95.580], ["M9", 242.580, 100.913], ["M9", 284.580, 90.247],
-  ["M9", 284.580, 95.580], ["M9", 284.580, 100.913], ["M9", 290.580, 90.247], ["M9", 290.580, 95.580],
-  ["M9", 290.580, 100.913], ["M9", 296.580, 90.247], ["M9", 296.580, 95.580], ["M9", 296.580, 100.913],
-  ["M9", 44.580, 117.247], ["M9", 44.580, 122.580], ["M9", 44.580, 127.913], ["M9", 50.580, 117.247],
-  ["M9", 50.580, 122.580], ["M9", 50.580, 127.913], ["M9", 98.580, 117.247], ["M9", 98.580, 122.580],
-  ["M9", 98.580, 127.913], ["M9", 104.580, 117.247], ["M9", 104.580, 122.580], ["M9", 104.580, 127.913],
-  ["M9", 152.580, 117.247], ["M9", 152.580, 122.580], ["M9", 152.580, 127.913], ["M9", 158.580, 117.247],
-  ["M9", 158.580, 122.580], ["M9", 158.580, 127.913], ["M9", 206.580, 117.247], ["M9", 206.580, 122.580],
-  ["M9", 206.580, 127.913], ["M9", 212.580, 117.247], ["M9", 212.580, 122.580], ["M9", 212.580, 127.913],
-  ["M9", 260.580, 117.247], ["M9", 260.580, 122.580], ["M9", 260.580, 127.913], ["M9", 266.580, 117.247],
-  ["M9", 266.580, 122.580], ["M9", 266.580, 127.913], ["M9", 14.580, 144.247], ["M9", 14.580, 149.580],
-  ["M9", 14.580, 154.913], ["M9", 20.580, 144.247], ["M9", 20.580, 149.580], ["M9", 20.580, 154.913],
-  ["M9", 26.580, 144.247], ["M9", 26.580, 149.580], ["M9", 26.580, 154.913], ["M9", 68.580, 144.247],
-  ["M9", 68.580, 149.580], ["M9", 68.580, 154.913], ["M9", 74.580, 144.247], ["M9", 74.580, 149.580],
-  ["M9", 74.580, 154.913], ["M9", 80.580, 144.247], ["M9", 80.580, 149.580], ["M9", 80.580, 154.913],
-  ["M9", 122.580, 144.247], ["M9", 122.580, 149.580], ["M9", 122.580, 154.913], ["M9", 128.580, 144.247],
-  ["M9", 128.580, 149.580], ["M9", 128.580, 154.913], ["M9", 134.580, 144.247], ["M9", 134.580, 149.580],
-  ["M9", 134.580, 154.913], ["M9", 176.580, 144.247], ["M9", 176.580, 149.580], ["M9", 176.580, 154.913],
-  ["M9", 182.580, 144.247], ["M9", 182.580, 149.580], ["M9", 182.580, 154.913], ["M9", 188.580, 144.247],
-  ["M9", 188.580, 149.580], ["M9", 188.580, 154.913], ["M9", 230.580, 144.247], ["M9", 230.580, 149.580],
-  ["M9", 230.580, 154.913], ["M9", 236.580, 144.247], ["M9", 236.580, 149.580], ["M9", 236.580, 154.913],
-  ["M9", 242.580, 144.247], ["M9", 242.580, 149.580], ["M9", 242.580, 154.913], ["M9", 284.580, 144.247],
-  ["M9", 284.580, 149.580], ["M9", 284.580, 154.913], ["M9", 290.580, 144.247], ["M9", 290.580, 149.580],
-  ["M9", 290.580, 154.913], ["M9", 296.580, 144.247], ["M9", 296.580, 149.580], ["M9", 296.580, 154.913],
-  ["M9", 44.580, 171.247], ["M9", 44.580, 176.580], ["M9", 44.580, 181.913], ["M9", 50.580, 171.247],
-  ["M9", 50.580, 176.580], ["M9", 50.580, 181.913], ["M9", 98.580, 171.247], ["M9", 98.580, 176.580],
-  ["M9", 98.580, 181.913], ["M9", 104.580, 171.247], ["M9", 104.580, 176.580], ["M9", 104.580, 181.913],
-  ["M9", 152.580, 171.247], ["M9", 152.580, 176.580], ["M9", 152.580, 181.913], ["M9", 158.580, 171.247],
-  ["M9", 158.580, 176.580], ["M9", 158.580, 181.913], ["M9", 206.580, 171.247], ["M9", 206.580, 176.580],
-  ["M9", 206.580, 181.913], ["M9", 212.580, 171.247], ["M9", 212.580, 176.580], ["M9", 212.580, 181.913],
-  ["M9", 260.580, 171.247], ["M9", 260.580, 176.580], ["M9", 260.580, 181.913], ["M9", 266.580, 171.247],
-  ["M9", 266.580, 176.580], ["M9", 266.580, 181.913], ["M9", 14.580, 198.247], ["M9", 14.580, 203.580],
-  ["M9", 14.580, 208.913], ["M9", 20.580, 198.247], ["M9", 20.580, 203.580], ["M9", 20.580, 208.913],
-  ["M9", 26.580, 198.247], ["M9", 26.580, 203.580], ["M9", 26.580, 208.913], ["M9", 68.580, 198.247],
-  ["M9", 68.580, 203.580], ["M9", 68.580, 208.913], ["M9", 74.580, 198.247], ["M9", 74.580, 203.580],
-  ["M9", 74.580, 208.913], ["M9", 80.580, 198.247], ["M9", 80.580, 203.580], ["M9", 80.580, 208.913],
-  ["M9", 122.580, 198.247], ["M9", 122.580, 203.580], ["M9", 122.580, 208.913], ["M9", 128.580, 198.247],
-  ["M9", 128.580, 203.580], ["M9", 128.580, 208.913], ["M9", 134.580, 198.247], ["M9", 134.580, 203.580],
-  ["M9", 134.580, 208.913], ["M9", 176.580, 198.247], ["M9", 176.580, 203.580], ["M9", 176.580, 208.913],
-  ["M9", 182.580, 198.247], ["M9", 182.580, 203.580], ["M9", 182.580, 208.913], ["M9", 188.580, 198.247],
-  ["M9", 188.580, 203.580], ["M9", 188.580, 208.913], ["M9", 230.580, 198.247], ["M9", 230.580, 203.580],
-  ["M9", 230.580, 208.913], ["M9", 236.580, 198.247], ["M9", 236.580, 203.580], ["M9", 236.580, 208.913],
-  ["M9", 242.580, 198.247], ["M9", 242.580, 203.580], ["M9", 242.580, 208.913], ["M9", 284.580, 198.247],
-  ["M9", 284.580, 203.580], ["M9", 284.580, 208.913], ["M9", 290.580, 198.247], ["M9", 290.580, 203.580],
-  ["M9", 290.580, 208.913], ["M9", 296.580, 198.247], ["M9", 296.580, 203.580], ["M9", 296.580, 208.913]
+  ["M9", 32.580, 9.247], ["M9", 32.580, 14.580], ["M9", 32.580, 19.913], ["M9", 38.580, 9.247],
+  ["M9", 38.580, 14.580], ["M9", 38.580, 19.913], ["M9", 44.580, 9.247], ["M9", 44.580, 14.580],
+  ["M9", 44.580, 19.913], ["M9", 86.580, 9.247], ["M9", 86.580, 14.580], ["M9", 86.580, 19.913],
+  ["M9", 92.580, 9.247], ["M9", 92.580, 14.580], ["M9", 92.580, 19.913], ["M9", 98.580, 9.247],
+  ["M9", 98.580, 14.580], ["M9", 98.580, 19.913], ["M9", 140.580, 9.247], ["M9", 140.580, 14.580],
+  ["M9", 140.580, 19.913], ["M9", 146.580, 9.247], ["M9", 146.580, 14.580], ["M9", 146.580, 19.913],
+  ["M9", 152.580, 9.247], ["M9", 152.580, 14.580], ["M9", 152.580, 19.913], ["M9", 194.580, 9.247],
+  ["M9", 194.580, 14.580], ["M9", 194.580, 19.913], ["M9", 200.580, 9.247], ["M9", 200.580, 14.580],
+  ["M9", 200.580, 19.913], ["M9", 206.580, 9.247], ["M9", 206.580, 14.580], ["M9", 206.580, 19.913],
+  ["M9", 248.580, 9.247], ["M9", 248.580, 14.580], ["M9", 248.580, 19.913], ["M9", 254.580, 9.247],
+  ["M9", 254.580, 14.580], ["M9", 254.580, 19.913], ["M9", 260.580, 9.247], ["M9", 260.580, 14.580],
+  ["M9", 260.580, 19.913], ["M9", 302.580, 9.247], ["M9", 302.580, 14.580], ["M9", 302.580, 19.913],
+  ["M9", 308.580, 9.247], ["M9", 308.580, 14.580], ["M9", 308.580, 19.913], ["M9", 314.580, 9.247],
+  ["M9", 314.580, 14.580], ["M9", 314.580, 19.913], ["M9", 2.580, 36.247], ["M9", 2.580, 41.580],
+  ["M9", 2.580, 46.913], ["M9", 8.580, 36.247], ["M9", 8.580, 41.580], ["M9", 8.580, 46.913],
+  ["M9", 14.580, 36.247], ["M9", 14.580, 41.580], ["M9", 14.580, 46.913], ["M9", 56.580, 36.247],
+  ["M9", 56.580, 41.580], ["M9", 56.580, 46.913], ["M9", 62.580, 36.247], ["M9", 62.580, 41.580],
+  ["M9", 62.580, 46.913], ["M9", 68.580, 36.247], ["M9", 68.580, 41.580], ["M9", 68.580, 46.913],
+  ["M9", 110.580, 36.247], ["M9", 110.580, 41.580], ["M9", 110.580, 46.913], ["M9", 116.580, 36.247],
+  ["M9", 116.580, 41.580], ["M9", 116.580, 46.913], ["M9", 122.580, 36.247], ["M9", 122.580, 41.580],
+  ["M9", 122.580, 46.913], ["M9", 164.580, 36.247], ["M9", 164.580, 41.580], ["M9", 164.580, 46.913],
+  ["M9", 170.580, 36.247], ["M9", 170.580, 41.580], ["M9", 170.580, 46.913], ["M9", 176.580, 36.247],
+  ["M9", 176.580, 41.580], ["M9", 176.580, 46.913], ["M9", 218.580, 36.247], ["M9", 218.580, 41.580],
+  ["M9", 218.580, 46.913], ["M9", 224.580, 36.247], ["M9", 224.580, 41.580], ["M9", 224.580, 46.913],
+  ["M9", 230.580, 36.247], ["M9", 230.580, 41.580], ["M9", 230.580, 46.913], ["M9", 272.580, 36.247],
+  ["M9", 272.580, 41.580], ["M9", 272.580, 46.913], ["M9", 278.580, 36.247], ["M9", 278.580, 41.580],
+  ["M9", 278.580, 46.913], ["M9", 284.580, 36.247], ["M9", 284.580, 41.580], ["M9", 284.580, 46.913],
+  ["M9", 32.580, 63.247], ["M9", 32.580, 68.580], ["M9", 32.580, 73.913], ["M9", 38.580, 63.247],
+  ["M9", 38.580, 68.580], ["M9", 38.580, 73.913], ["M9", 44.580, 63.247], ["M9", 44.580, 68.580],
+  ["M9", 44.580, 73.913], ["M9", 86.580, 63.247], ["M9", 86.580, 68.580], ["M9", 86.580, 73.913],
+  ["M9", 92.580, 63.247], ["M9", 92.580, 68.580], ["M9", 92.580, 73.913], ["M9", 98.580, 63.247],
+  ["M9", 98.580, 68.580], ["M9", 98.580, 73.913], ["M9", 140.580, 63.247], ["M9", 140.580, 68.580],
+  ["M9", 140.580, 73.913], ["M9", 146.580, 63.247], ["M9", 146.580, 68.580], ["M9", 146.580, 73.913],
+  ["M9", 152.580, 63.247], ["M9", 152.580, 68.580], ["M9", 152.580, 73.913], ["M9", 194.580, 63.247],
+  ["M9", 194.580, 68.580], ["M9", 194.580, 73.913], ["M9", 200.580, 63.247], ["M9", 200.580, 68.580],
+  ["M9", 200.580, 73.913], ["M9", 206.580, 63.247], ["M9", 206.580, 68.580], ["M9", 206.580, 73.913],
+  ["M9", 248.580, 63.247], ["M9", 248.580, 68.580], ["M9", 248.580, 73.913], ["M9", 254.580, 63.247],
+  ["M9", 254.580, 68.580], ["M9", 254.580, 73.913], ["M9", 260.580, 63.247], ["M9", 260.580, 68.580],
+  ["M9", 260.580, 73.913], ["M9", 302.580, 63.247], ["M9", 302.580, 68.580], ["M9", 302.580, 73.913],
+  ["M9", 308.580, 63.247], ["M9", 308.580, 68.580], ["M9", 308.580, 73.913], ["M9", 314.580, 63.247],
+  ["M9", 314.580, 68.580], ["M9", 314.580, 73.913], ["M9", 2.580, 90.247], ["M9", 2.580, 95.580],
+  ["M9", 2.580, 100.913], ["M9", 8.580, 90.247], ["M9", 8.580, 95.580], ["M9", 8.580, 100.913],
+  ["M9", 14.580, 90.247], ["M9", 14.580, 95.580], ["M9", 14.580, 100.913], ["M9", 56.580, 90.247],
+  ["M9", 56.580, 95.580], ["M9", 56.580, 100.913], ["M9", 62.580, 90.247], ["M9", 62.580, 95.580],
+  ["M9", 62.580, 100.913], ["M9", 68.580, 90.247], ["M9", 68.580, 95.580], ["M9", 68.580, 100.913],
+  ["M9", 110.580, 90.247], ["M9", 110.580, 95.580], ["M9", 110.580, 100.913], ["M9", 116.580, 90.247],
+  ["M9", 116.580, 95.580], ["M9", 116.580, 100.913], ["M9", 122.580, 90.247], ["M9", 122.580, 95.580],
+  ["M9", 122.580, 100.913], ["M9", 164.580, 90.247], ["M9", 164.580, 95.580], ["M9", 164.580, 100.913],
+  ["M9", 170.580, 90.247], ["M9", 170.580, 95.580], ["M9", 170.580, 100.913], ["M9", 176.580, 90.247],
+  ["M9", 176.580, 95.580], ["M9", 176.580, 100.913], ["M9", 218.580, 90.247], ["M9", 218.580, 95.580],
+  ["M9", 218.580, 100.913], ["M9", 224.580, 90.247], ["M9", 224.580, 95.580], ["M9", 224.580, 100.913],
+  ["M9", 230.580, 90.247], ["M9", 230.580, 95.580], ["M9", 230.580, 100.913], ["M9", 272.580, 90.247],
+  ["M9", 272.580, 95.580], ["M9", 272.580, 100.913], ["M9", 278.580, 90.247], ["M9", 278.580, 95.580],
+  ["M9", 278.580, 100.913], ["M9", 284.580, 90.247], ["M9", 284.580, 95.580], ["M9", 284.580, 100.913],
+  ["M9", 32.580, 117.247], ["M9", 32.580, 122.580], ["M9", 32.580, 127.913], ["M9", 38.580, 117.247],
+  ["M9", 38.580, 122.580], ["M9", 38.580, 127.913], ["M9", 44.580, 117.247], ["M9", 44.580, 122.580],
+  ["M9", 44.580, 127.913], ["M9", 86.580, 117.247], ["M9", 86.580, 122.580], ["M9", 86.580, 127.913],
+  ["M9", 92.580, 117.247], ["M9", 92.580, 122.580], ["M9", 92.580, 127.913], ["M9", 98.580, 117.247],
+  ["M9", 98.580, 122.580], ["M9", 98.580, 127.913], ["M9", 140.580, 117.247], ["M9", 140.580, 122.580],
+  ["M9", 140.580, 127.913], ["M9", 146.580, 117.247], ["M9", 146.580, 122.580], ["M9", 146.580, 127.913],
+  ["M9", 152.580, 117.247], ["M9", 152.580, 122.580], ["M9", 152.580, 127.913], ["M9", 194.580, 117.247],
+  ["M9", 194.580, 122.580], ["M9", 194.580, 127.913], ["M9", 200.580, 117.247], ["M9", 200.580, 122.580],
+  ["M9", 200.580, 127.913], ["M9", 206.580, 117.247], ["M9", 206.580, 122.580], ["M9", 206.580, 127.913],
+  ["M9", 248.580, 117.247], ["M9", 248.580, 122.580], ["M9", 248.580, 127.913], ["M9", 254.580, 117.247],
+  ["M9", 254.580, 122.580], ["M9", 254.580, 127.913], ["M9", 260.580, 117.247], ["M9", 260.580, 122.580],
+  ["M9", 260.580, 127.913], ["M9", 302.580, 117.247], ["M9", 302.580, 122.580], ["M9", 302.580, 127.913],
+  ["M9", 308.580, 117.247], ["M9", 308.580, 122.580], ["M9", 308.580, 127.913], ["M9", 314.580, 117.247],
+  ["M9", 314.580, 122.580], ["M9", 314.580, 127.913], ["M9", 2.580, 144.247], ["M9", 2.580, 149.580],
+  ["M9", 2.580, 154.913], ["M9", 8.580, 144.247], ["M9", 8.580, 149.580], ["M9", 8.580, 154.913],
+  ["M9", 14.580, 144.247], ["M9", 14.580, 149.580], ["M9", 14.580, 154.913], ["M9", 56.580, 144.247],
+  ["M9", 56.580, 149.580], ["M9", 56.580, 154.913], ["M9", 62.580, 144.247], ["M9", 62.580, 149.580],
+  ["M9", 62.580, 154.913], ["M9", 68.580, 144.247], ["M9", 68.580, 149.580], ["M9", 68.580, 154.913],
+  ["M9", 110.580, 144.247], ["M9", 110.580, 149.580], ["M9", 110.580, 154.913], ["M9", 116.580, 144.247],
+  ["M9", 116.580, 149.580], ["M9", 116.580, 154.913], ["M9", 122.580, 144.247], ["M9", 122.580, 149.580],
+  ["M9", 122.580, 154.913], ["M9", 164.580, 144.247], ["M9", 164.580, 149.580], ["M9", 164.580, 154.913],
+  ["M9", 170.580, 144.247], ["M9", 170.580, 149.580], ["M9", 170.580, 154.913], ["M9", 176.580, 144.247],
+  ["M9", 176.580, 149.580], ["M9", 176.580, 154.913], ["M9", 218.580, 144.247], ["M9", 218.580, 149.580],
+  ["M9", 218.580, 154.913], ["M9", 224.580, 144.247], ["M9", 224.580, 149.580], ["M9", 224.580, 154.913],
+  ["M9", 230.580, 144.247], ["M9", 230.580, 149.580], ["M9", 230.580, 154.913], ["M9", 272.580, 144.247],
+  ["M9", 272.580, 149.580], ["M9", 272.580, 154.913], ["M9", 278.580, 144.247], ["M9", 278.580, 149.580],
+  ["M9", 278.580, 154.913], ["M9", 284.580, 144.247], ["M9", 284.580, 149.580], ["M9", 284.580, 154.913],
+  ["M9", 32.580, 171.247], ["M9", 32.580, 176.580], ["M9", 32.580, 181.913], ["M9", 38.580, 171.247],
+  ["M9", 38.580, 176.580], ["M9", 38.580, 181.913], ["M9", 44.580, 171.247], ["M9", 44.580, 176.580],
+  ["M9", 44.580, 181.913], ["M9", 86.580, 171.247], ["M9", 86.580, 176.580], ["M9", 86.580, 181.913],
+  ["M9", 92.580, 171.247], ["M9", 92.580, 176.580], ["M9", 92.580, 181.913], ["M9", 98.580, 171.247],
+  ["M9", 98.580, 176.580], ["M9", 98.580, 181.913], ["M9", 140.580, 171.247], ["M9", 140.580, 176.580],
+  ["M9", 140.580, 181.913], ["M9", 146.580, 171.247], ["M9", 146.580, 176.580], ["M9", 146.580, 181.913],
+  ["M9", 152.580, 171.247], ["M9", 152.580, 176.580], ["M9", 152.580, 181.913], ["M9", 194.580, 171.247],
+  ["M9", 194.580, 176.580], ["M9", 194.580, 181.913], ["M9", 200.580, 171.247], ["M9", 200.580, 176.580],
+  ["M9", 200.580, 181.913], ["M9", 206.580, 171.247], ["M9", 206.580, 176.580], ["M9", 206.580, 181.913],
+  ["M9", 248.580, 171.247], ["M9", 248.580, 176.580], ["M9", 248.580, 181.913], ["M9", 254.580, 171.247],
+  ["M9", 254.580, 176.580], ["M9", 254.580, 181.913], ["M9", 260.580, 171.247], ["M9", 260.580, 176.580],
+  ["M9", 260.580, 181.913], ["M9", 302.580, 171.247], ["M9", 302.580, 176.580], ["M9", 302.580, 181.913],
+  ["M9", 308.580, 171.247], ["M9", 308.580, 176.580], ["M9", 308.580, 181.913], ["M9", 314.580, 171.247],
+  ["M9", 314.580, 176.580], ["M9", 314.580, 181.913], ["M9", 2.580, 198.247], ["M9", 2.580, 203.580],
+  ["M9", 2.580, 208.913], ["M9", 8.580, 198.247], ["M9", 8.580, 203.580], ["M9", 8.580, 208.913],
+  ["M9", 14.580, 198.247], ["M9", 14.580, 203.580], ["M9", 14.580, 208.913], ["M9", 56.580, 198.247],
+  ["M9", 56.580, 203.580], ["M9", 56.580, 208.913], ["M9", 62.580, 198.247], ["M9", 62.580, 203.580],
+  ["M9", 62.580, 208.913], ["M9", 68.580, 198.247], ["M9", 68.580, 203.580], ["M9", 68.580, 208.913],
+  ["M9", 110.580, 198.247], ["M9", 110.580, 203.580], ["M9", 110.580, 208.913], ["M9", 116.580, 198.247],
+  ["M9", 116.580, 203.580], ["M9", 116.580, 208.913], ["M9", 122.580, 198.247], ["M9", 122.580, 203.580],
+  ["M9", 122.580, 208.913], ["M9", 164.580, 198.247], ["M9", 164.580, 203.580], ["M9", 164.580, 208.913],
+  ["M9", 170.580, 198.247], ["M9", 170.580, 203.580], ["M9", 170.580, 208.913], ["M9", 176.580, 198.247],
+  ["M9", 176.580, 203.580], ["M9", 176.580, 208.913], ["M9", 218.580, 198.247], ["M9", 218.580, 203.580],
+  ["M9", 218.580, 208.913], ["M9", 224.580, 198.247], ["M9", 224.580, 203.580], ["M9", 224.580, 208.913],
+  ["M9", 230.580, 198.247], ["M9", 230.580, 203.580], ["M9", 230.580, 208.913], ["M9", 272.580, 198.247],
+  ["M9", 272.580, 203.580], ["M9", 272.580, 208.913], ["M9", 278.580, 198.247], ["M9", 278.580, 203.580],
+  ["M9", 278.580, 208.913], ["M9", 284.580, 198.247], ["M9", 284.580, 203.580], ["M9", 284.580, 208.913]
 ]

@@ -6,7 +6,13 @@
 # Floorplan (um)
 # ----------------------------------------------------------------------------
 
-set spine_width   30.0
+# The spine strip is 38 um wide. At 30 um (top runs 12 and 13) about 1,590
+# nets crossed its south end on about 1,460 vertical tracks, and no placement
+# of the capture registers or of the rasterizer intake's outstanding map
+# routed: the best left 50 overflowed tiles after 30 iterations. At 38 um the
+# same placement rules route with no overflow (top run 14), and the die stays
+# within its 70,000 um2 goal (69,176 um2).
+set spine_width   38.0
 set south_height  12.0
 set pair_gap       6.0
 set edge_margin    3.0

@@ -17,17 +17,22 @@ first outline: the four slices drawn as their abstracts, the 74.3 um spine
 strip between the pairs and the south strip along the bottom edge. The routed
 slice of slice run 15 is in `doc/img/rop_slice_final.png` (`make picture`).
 
-**Status: not signed off.** The Makefile now builds the frozen outline of the
+**Status: not signed off.** The Makefile builds the frozen outline of the
 specification (floorplan section): a slice of 136.5 x 98.3 um with its eight
 register files in one row of four facing pairs, and a die of
-309.3 x 218.2 um (67,480 um2, goal at most 70,000 um2) with a 30 um spine.
-Neither level of it has passed global route yet. The slice's global-route
-stage ends with 2 overflowed tiles after its slew repair (slice run 16,
-variant E), and the top's placement, on the slice's clock-tree abstract,
-leaves 1,901 overflowed tiles in a five-pass probe of the global router
-(8,808 before the capture registers were spread along the south strip),
-concentrated in the south strip east of the spine (top run 12). Records:
-`runs/slice_16_frozen_outline.rst`, `runs/top_12_frozen_outline.rst`.
+317.1 x 218.2 um (69,176 um2, goal at most 70,000 um2, 1.45:1) with a 38 um
+spine. The top's placement on the slice's clock-tree abstract routes in the
+global router's 30-iteration probe with no overflow (top run 14; a 30 um
+spine did not, top runs 12 and 13). The slice does not close: its
+global-route stage ends with no overflow but setup -196 ps, from detours in
+a logic band whose routes fill 54% of M2 to M5 (slice run 17); a row centred
+on the core routed worse (slice run 18). That miss stands in
+`signoff/pending` with its figure and what was tried. Records:
+`runs/slice_17_global_route.rst`, `runs/slice_18_middle_row.rst`,
+`runs/top_13_outstanding_map.rst`, `runs/top_14_spine_38.rst`. Placed
+pictures of this outline: `doc/img/rop_slice_place.png` (slice run 16) and
+`doc/img/kewanee_rop_place.png` (top run 14), written by
+`make picture-place` and `make picture-place-top`.
 
 The last built pair, slice run 15 with top run 11, is in the first outline
 (die 329.2 x 239.8 um, 78,928 um2, over the die-area goal). Slice run 15
@@ -65,16 +70,16 @@ recorded in `runs/`.
 | Flat timing, both levels | not negative | setup +12.04 ps (SS), hold +4.31 ps (FF), both modes pass | `make checks`, top run 11 with slice run 15 |
 | Slice budgets in four contexts | within budget | all 1,156 ports within at SS and FF (tightest hold margin 20.7 ps SS, 14.9 ps FF); `px_data` has its own entry, holding 30 ps after the slice's mean register arrival | `make checks`, top run 11 with slice run 15 |
 | Detailed-routing violations | none | 0 (slice), 0 (top) | slice run 15, top run 11 |
-| Global route overflow | none | 0 (slice), 0 (top); frozen outline: slice 2 after its slew repair, top 1,901 in a five-pass probe of its placement | slice run 15, top run 11; slice run 16 (variant E), top run 12 |
+| Global route overflow | none | 0 (slice), 0 (top); frozen outline: slice 0 at the end of its global-route stage (setup -196 ps), top 0 in the 30-iteration probe of its placement | slice run 15, top run 11; slice run 17 (variant B), top run 14 |
 | Insertion delay, slow corner | at most 600 ps | 438.9 ps (flat, every sink) | `make checks`, top run 11 with slice run 15 |
 | Skew over all sinks | at most 100 ps | 51.6 ps slow, 45.0 ps fast (flat, macro pins included) | `make checks`, top run 11 with slice run 15 |
 | SLVT share | at most 32% of cells | 7.5% (slice), 6.7% (whole block) | `make checks`, top run 11 with slice run 15 |
 | Scan chains | at most 500 flops | 412 (slice), 489 (spine) | `make checks`, slice run 15 and top run 11 |
 | Scan shift through every chain | every chain passes | 12 slice chains and 56 top chains pass | `make scan-shift` on slice run 15 and top run 11 |
 | Starting utilization | 54% | 53.91% | `make checks`, slice run 15 (synthesis of slice run 14) |
-| Channel between slices | at most 10 um | 6.50 um; 5.40 um in the frozen outline | `make checks`, top run 11; floorplan check of top run 12 |
-| Die aspect | about 1.4:1 | 1.37:1 (329.2 x 239.8 um); 1.42:1 in the frozen outline | top run 6; floorplan check of top run 12 |
-| Die area | at most 70,000 um2 (goal) | 78,928 um2 (first outline, pending row); 67,480 um2 in the frozen outline, not routed | top run 11; top run 12 |
+| Channel between slices | at most 10 um | 6.50 um; 5.40 um in the frozen outline | `make checks`, top run 11; floorplan check of top run 14 |
+| Die aspect | about 1.4:1 | 1.37:1 (329.2 x 239.8 um); 1.45:1 in the frozen outline | top run 6; floorplan check of top run 14 |
+| Die area | at most 70,000 um2 (goal) | 78,928 um2 (first outline, pending row); 69,176 um2 in the frozen outline, placed, not routed | top run 11; top run 14 |
 | Slice outline area | at most 14,000 um2 (goal) | 13,435 um2 (124.4 x 108.0 um); 13,416 um2 (136.5 x 98.3 um) in the frozen outline | slice run 15; slice run 16 |
 | Top wires inside slice outlines, M1 to M5 | none (the slice's layers) | 0 pieces deeper than 0.4 um | `scripts/check_slice_margins.py` on top run 11 |
 | Write latency, shader pin to sample store | at most 10 cycles | 6 cycles, every slice and bank | `make check-latency`, RTL |
@@ -88,17 +93,17 @@ was cut or padded to move the count.
 
 ## Open items
 
-- Frozen outline, slice: the first global route needs all 30 of its extra
-  iterations and reads about -450 ps of setup before repair; the slew
-  repair on global-route parasitics stopped in its own incremental route
-  (GRT-0183) until M5 was obstructed over the register files, and the
-  route after it then ended with 2 overflowed tiles (slice run 16).
-- Frozen outline, top: the spine's south end carries about 1,590 nets
-  across y = 20 um within 30.24 um (about 1,460 vertical tracks after the
-  global router's 25% adjustment), and the rasterizer and shader capture
-  registers sat in a 39 um wide box under the pins. Spread 40 um beyond
-  the pin span they cut a five-pass probe from 8,808 to 1,901 overflowed
-  tiles, the rest horizontal in the thin capture region (top run 12).
+- Frozen outline, slice: setup -196.10 ps at the end of global route with
+  no overflow (-17.56 ps on the same database with placement parasitics).
+  Tried: 10 um channels, an M5 keep-out over the pin columns, pins beside
+  the logic band only, more reroute iterations, a 20% reroute adjustment
+  (kept), the row centred on the core (slice runs 16 to 18). The two-row
+  slice of slice run 15 closes, but is 108 um tall, which gives a 1.4:1 die
+  only at about 78,900 um2, or a 70,000 um2 die of about 1.2:1.
+- Frozen outline, top: the 30 um spine of the plan did not route (about
+  1,590 nets across its south end on about 1,460 vertical tracks; best 50
+  overflowed tiles, top runs 12 and 13); the spine is 38 um (top run 14).
+  The top has not been taken past placement in this outline.
 - The top is not signed off. In the first outline its only open item was
   the `lvs` n-well row; `signoff run --only lvs` passed all 7 items on a
   copy of top run 11 whose taps were changed to the slice's tap master, and

@@ -41,6 +41,7 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 17A  f0a7988     grt       --        --        --        (0232)    --     --
 17B  f0a7988     grt       -196.10   -2,478    1.34      0         --     --
 18   f0a7988     grt       --        --        --        51        --     --
+19   86e3d2a     grt       --        --        --        1,072     --     --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 6 were made on 2026-12-24, and later runs on 2026-12-25. From
@@ -77,6 +78,8 @@ after the repairs (``slice_17_global_route.rst``): A stopped on the router's
 GRT-0232 in its last reroute; B's row is the end of the stage, and its
 setting is the flow's. Run 18 centres the register-file row on the core and
 stopped on the overflow of its first route (``slice_18_middle_row.rst``).
+Run 19 reverses the pair order and stopped the same way
+(``slice_19_pair_order.rst``).
 
 2. Top level
 ------------

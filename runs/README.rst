@@ -42,6 +42,7 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 17B  f0a7988     grt       -196.10   -2,478    1.34      0         --     --
 18   f0a7988     grt       --        --        --        51        --     --
 19   86e3d2a     grt       --        --        --        1,072     --     --
+20   206e24a     grt       --        --        --        (0232)    --     --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 6 were made on 2026-12-24, and later runs on 2026-12-25. From
@@ -79,7 +80,8 @@ GRT-0232 in its last reroute; B's row is the end of the stage, and its
 setting is the flow's. Run 18 centres the register-file row on the core and
 stopped on the overflow of its first route (``slice_18_middle_row.rst``).
 Run 19 reverses the pair order and stopped the same way
-(``slice_19_pair_order.rst``).
+(``slice_19_pair_order.rst``). Run 20 makes the reroutes after the repairs
+incremental; its last one printed GRT-0232 (``slice_20_incremental_reroutes.rst``).
 
 2. Top level
 ------------

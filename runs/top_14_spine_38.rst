@@ -42,9 +42,24 @@ check's limits moved to 38 to 39 um; 30.24 um fails them). The sign-off
 feed points under the bumps were written again for this die by the grid
 stage (``signoff/kewanee_rop.toml``).
 
-3. Not done
+3. Clock tree and global route
+------------------------------
+
+The placement was taken through the clock-tree stage by its make rule
+(``make kewanee_rop-cts``, same abstract, four threads): setup +2.65 ps and
+hold +7.59 ps with placement parasitics. A probe of the clock-tree database
+(the route stage's global route with ``-allow_congestion``, 30 extra
+iterations, then the global-route parasitics) left 9 overflowed tiles
+(M6 6, M7 2, M4 1) and read setup -1,079.21 ps, hold -55.70 ps and TNS
+-174,235 ps before any repair; the worst endpoints are the outstanding
+map's bit registers (``u_spine.u_omap.outstanding[288..331]``). The route
+stage's own global route, which runs without ``-allow_congestion``, would
+stop on those 9 tiles.
+
+4. Not done
 -----------
 
-The top has not been taken to its clock tree or route in this outline: the
-slice of the frozen outline does not close setup (slice runs 17 and 18), so
-there are no routed views to build it on.
+The top has not been routed in this outline: its route stage's global route
+leaves 9 overflowed tiles after the clock tree, and the slice of the frozen
+outline does not close setup (slice runs 17 to 19), so there are no routed
+views to build it on.

@@ -97,8 +97,8 @@ was cut or padded to move the count.
   no overflow (-17.56 ps on the same database with placement parasitics).
   Tried: 10 um channels, an M5 keep-out over the pin columns, pins beside
   the logic band only, more reroute iterations, a 20% reroute adjustment
-  (kept), the row centred on the core, the pair order reversed (slice runs
-  16 to 19). The two-row
+  (kept), incremental reroutes, the row centred on the core, the pair order
+  reversed (slice runs 16 to 20). The two-row
   slice of slice run 15 closes, but is 108 um tall, which gives a 1.4:1 die
   only at about 78,900 um2, or a 70,000 um2 die of about 1.2:1.
 - Frozen outline, top: the 30 um spine of the plan did not route (about

@@ -56,6 +56,15 @@ map's bit registers (``u_spine.u_omap.outstanding[288..331]``). The route
 stage's own global route, which runs without ``-allow_congestion``, would
 stop on those 9 tiles.
 
+The same probe then ran the route stage's repairs on the global-route
+parasitics: the slew repair (690 buffers in 363 nets) brought setup to
+-392.5 ps, the setup repair ended at -0.26 ps (TNS -0.3 ps, one endpoint,
+``u_spine.u_omap.oldest_group[67]``), and the hold repair started from
+-55.70 ps over 650 endpoints (the map's bit registers) and ended with
+[WARNING RSZ-0064] "Unable to repair all hold checks within margin". The
+probe's incremental route and its final figures had not been reached when
+this record was written.
+
 4. Not done
 -----------
 

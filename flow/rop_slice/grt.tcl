@@ -47,8 +47,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Every route of this stage is resistance-aware. Without it the detours of
+# the logic band's routes cost about 180 ps: the stage ended at -196.10 ps
+# (slice run 17, variant B), the first route reading -548.68 ps. With it
+# the first route reads -172.29 ps on 4% less wire and the stage ends at
+# -24.72 ps (slice run 21, variant B). The 10% share of timing-critical
+# nets changed nothing on its own (variant A repeated run 17's first route
+# exactly) nor beside the resistance-aware setting (variant E's first route
+# equalled B's); it stays because the committed database was routed with it.
+set route_options {-critical_nets_percentage 10 -resistance_aware -congestion_iterations 30}
+
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion.rpt -verbose
+global_route {*}$route_options -congestion_report_file $build_dir/route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -76,7 +86,7 @@ set_global_routing_layer_adjustment M2-M5 0.20
 # that its region could not reach (GRT-0183, heap underflow in the 3D maze
 # route), so the whole design is routed again after each repair.
 detailed_placement
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion_repair.rpt
+global_route {*}$route_options -congestion_report_file $build_dir/route_congestion_repair.rpt
 
 # The routed and extracted slice read 13 ps worse than global route in
 # slice run 12 (-69.4 against -56.0 ps), so setup is repaired to a margin.
@@ -91,7 +101,7 @@ repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion_timing.rpt
+global_route {*}$route_options -congestion_report_file $build_dir/route_congestion_timing.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max

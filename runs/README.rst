@@ -117,6 +117,8 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 13a  f0a7988     place     +2.28     0         3.90      148,635*  --     --
 13d  f0a7988     place     +0.57     0         5.02      92,154*   --     --
 14   86e3d2a     place     +13.39    0         4.90      0         --     --
+15C  d48fc63     grt       -1,795    -323,043  -74.24    0         --     --
+15D  d48fc63     grt       -214.08   -28,342   8.99      0         --     --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 3 were made on 2026-12-24, runs 4 to 6 on 2026-12-25. Hold is
@@ -152,3 +154,7 @@ in its record (``top_12_frozen_outline.rst``). Run 13 places the outstanding
 map in regions (``top_13_outstanding_map.rst``; overflow marked * is that of
 the five-pass probe). Run 14 widens the spine to 38 um
 (``top_14_spine_38.rst``); its overflow is that of the 30-iteration probe.
+Run 15 takes run 14's clock-tree database through the route stage's
+global route and repairs (``top_15_route_stage.rst``): its rows are the
+end of global routing with the stage's incremental reroute after the
+repairs (C) and with a whole reroute (D); neither is usable yet.

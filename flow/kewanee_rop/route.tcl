@@ -17,7 +17,11 @@ set_propagated_clock [all_clocks]
 # Global route
 # ----------------------------------------------------------------------------
 
-global_route -congestion_iterations $route_congestion_iterations -verbose \
+# The first route is resistance-aware: on the clock-tree database of top run 14 the
+# first route read setup -236.8 ps with it and -963.9 ps without, both with
+# no overflow after 60 iterations (top run 15). 30 iterations had left 9
+# overflowed tiles.
+global_route -resistance_aware -congestion_iterations $route_congestion_iterations -verbose \
   -congestion_report_file $build_dir/reports/route_congestion.rpt
 
 # ----------------------------------------------------------------------------
@@ -35,7 +39,12 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Only the repaired nets are routed again.
+# Only the repaired nets are routed again. This reroute is not yet right in
+# the frozen outline (top run 15): after a repair to +0.8 ps setup and
+# +10.1 ps hold, the legalization moved repair buffers placed over the
+# slices up to 104 um, and the stage read -1,794.7 ps setup and -74.2 ps
+# hold on the reset and clock nets of the crowded south strip east of the
+# spine. A whole reroute instead read -214.1 ps and +9.0 ps.
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt

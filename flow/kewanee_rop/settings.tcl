@@ -108,7 +108,7 @@ set register_delay_limit 4
 # Routing
 # ----------------------------------------------------------------------------
 
-set route_congestion_iterations 30
+set route_congestion_iterations 60
 set route_end_iteration         64
 
 # ----------------------------------------------------------------------------

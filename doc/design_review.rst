@@ -89,9 +89,9 @@ ID   Failing case                                    Severity  Fix              
 F1   The die is 329.2 x 239.8 um (78,928 um2) for    serious   The outline is frozen from 54% starting         sign-off goals at both levels,
      about 32,800 um2 of cells and macros, because             utilization (goals of at most 70,000 um2 for    floorplan checks of both
      a 74.3 um spine strip at about 13% fill kept              the die and 14,000 um2 for the slice). The      levels, slice run 16
-     the die's aspect beside a 108 um tall slice.              slice is one row of four facing macro pairs,    (open: slice setup, slice
-                                                               the spine 38 um wide (30 um did not route,      runs 17 and 18)
-                                                               top runs 12 to 14).
+     the die's aspect beside a 108 um tall slice.              slice is one row of four facing macro pairs,    (open: slice route, slice
+                                                               the spine 38 um wide (30 um did not route,      run 21; top route, top
+                                                               top runs 12 to 14).                             run 15)
 F2   The top's n-well item finds about 2,200         serious   One tap master (``TAPCELL_ASAP7_75t_L``) at     top sign-off ``lvs``
      n-wells without a tap inside the slices, and              both levels. With the taps of top run 11
      the top's database holds no master of the                 swapped to it, ``lvs`` passed all 7 items.
@@ -152,11 +152,15 @@ P7   The spine (30.24 um) is wider than the 10 um    note      The spine holds t
 4 Open risks
 ============
 
-The slice of the frozen outline routes without overflow only with detours
+The slice of the frozen outline routed without overflow only with detours
 that cost about 180 ps of setup (-196 ps at the end of global route, slice
-run 17), and a row centred on the core routed worse (slice run 18). With
-four register-file pairs in one row the logic band holds all the cells, and
-the route fills 54% of M2 to M5 against 47% for the two-row slice. The
-two-row slice closes (slice run 15) but is 108 um tall, which makes a 1.4:1
-die of about 78,900 um2; at 70,000 um2 the die would be about 1.2:1. The
-slice's setup stands in the sign-off pending list.
+run 17) until the global router's resistance-aware mode took them out
+(-24.7 ps, slice run 21). With four register-file pairs in one row the
+logic band holds all the cells, and the route fills 52% of M2 to M5
+against 47% for the two-row slice; the detailed router converges slowly
+there, with its violations gathered below the bank-0 pair. The top's
+route stage loses its repaired timing when the repair's buffers, placed
+over the slices, are legalized far away (top run 15). Until both levels
+are routed and signed off in this outline, the two-row slice of slice
+run 15 remains the only signed slice, and it makes a 1.4:1 die of about
+78,900 um2 or a 70,000 um2 die of about 1.2:1.

@@ -449,15 +449,17 @@ the straps: about 72% used by the raw tracks, and full at the global
 router's 25% layer adjustment. A 10 um channel overflowed the global router
 (slice run 16).
 
-This outline has not closed. Its first global route fills 54% of the M2 to
-M5 tracks (47% for the two-row slice of slice runs 14 and 15, with the same
-cells) and clears its overflow only with detours: setup at the end of the
-global-route stage is -196 ps, against -18 ps on the same placement with
-placement parasitics (slice run 17). The order state fills the band under
-the western macros while its readers stand at the spine edge. Centring the
-row on the core, so that each channel opens at both ends, made the route
-worse (51 overflowed tiles, slice run 18). The miss stands in the sign-off
-pending list with its figure.
+Its first global route fills 52% of the M2 to M5 tracks (47% for the
+two-row slice of slice runs 14 and 15, with the same cells). Without the
+router's resistance-aware mode the routes of the logic band took detours
+that cost about 180 ps, and the global-route stage ended at -196 ps setup
+(slice run 17); with it, on every route of the stage, the stage ends at
+-24.7 ps setup and +7.4 ps hold with no overflow (slice run 21). The order
+state fills the band under the western macros while its readers stand at
+the spine edge, and the detailed router's violations gather in the band
+below the bank-0 pair's channel. Centring the row on the core, so that each
+channel opens at both ends, made the route worse (51 overflowed tiles,
+slice run 18). The slice of this outline has not yet been signed off.
 
 The 291 slice pins (232 inputs and 59 outputs) lie on the spine-facing edge
 on M4, spread evenly at about 0.31 um over 90.0 um.

@@ -22,6 +22,9 @@ rebuilt) through the route stage's global route and repairs, on
 - D: as C, with the incremental reroute replaced by a whole resistance-aware
   reroute after the repairs, as in the slice's stage (three threads, to the
   end of global routing).
+- E: as C, with every cell that the repairs left inside a slice outline
+  moved to the nearest point outside it before the legalization (three
+  threads, to the end of global routing; the script was not committed).
 
 2. Results
 ----------
@@ -77,6 +80,13 @@ The two were placed on the net's straight path over the southwest slice,
 where the top has no rows, and the legalization moved each to the nearest
 free site.
 
+Step E moved 157 cells off the slice outlines, yet the legalization still
+moved cells by 13,447 um in all (at most 104.2 um), and the stage read
+setup -1,861.92 ps (TNS -294,756 ps) and hold -5.12 ps, with the same worst
+path (the spine's reset to the outstanding map). The cells over the slices
+are therefore not the cause of the largest moves nor of the reset path's
+loss; that cause was not found in this run.
+
 3. Reading
 ----------
 
@@ -84,8 +94,8 @@ The stage takes 60 extra iterations and a resistance-aware first route
 (no overflow, setup -236.8 ps before repair instead of -963.9 ps). The
 reroute after the repairs stays incremental, as in the first outline,
 whose stage moved cells by 39 um in all; neither it nor a whole reroute
-serves this outline yet, because the repair's buffers on nets that cross
-the slices land where the top has no rows. The next step is to keep the
-repair's buffers off the slice outlines (or to buffer those nets at the
-placement stage with the margin that the route stage asks for). The top
+serves this outline yet. Buffers over the slices are moved far by the
+legalization, but moving them off the slices first (E) did not help, so
+the loss on the reset path to the outstanding map, whose buffers stand in
+the crowded south strip east of the spine, is still to be read. The top
 was not detailed-routed in this outline.

@@ -41,10 +41,11 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Only the repaired nets are routed again. This reroute is not yet right in
 # the frozen outline (top run 15): after a repair to +0.8 ps setup and
-# +10.1 ps hold, the legalization moved repair buffers placed over the
-# slices up to 104 um, and the stage read -1,794.7 ps setup and -74.2 ps
-# hold on the reset and clock nets of the crowded south strip east of the
-# spine. A whole reroute instead read -214.1 ps and +9.0 ps.
+# +10.1 ps hold, the legalization moved cells up to 104 um, and the stage
+# read -1,794.7 ps setup and -74.2 ps hold on the reset and clock nets of
+# the crowded south strip east of the spine. A whole reroute instead read
+# -214.1 ps and +9.0 ps; moving the repair's buffers off the slices before
+# the legalization did not help (-1,861.9 ps).
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt

@@ -44,6 +44,7 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 19   86e3d2a     grt       --        --        --        1,072     --     --
 20   206e24a     grt       --        --        --        (0232)    --     --
 21B  eda1dd1     grt       -24.72    -177.62   7.44      0         --     --
+21B  eda1dd1     route     --        --        --        --        (678)  --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 6 were made on 2026-12-24, and later runs on 2026-12-25. From
@@ -84,8 +85,10 @@ Run 19 reverses the pair order and stopped the same way
 (``slice_19_pair_order.rst``). Run 20 makes the reroutes after the repairs
 incremental; its last one printed GRT-0232 (``slice_20_incremental_reroutes.rst``).
 Run 21 tries the global router's timing-aware settings in five variants;
-its row is variant B, whose resistance-aware routes end the stage at
--24.72 ps and are the flow's (``slice_21_resistance_aware.rst``).
+its rows are variant B, whose resistance-aware routes end the stage at
+-24.72 ps and are the flow's, and its detailed route, still running when
+recorded, with the router's count after twelve passes in brackets
+(``slice_21_resistance_aware.rst``).
 
 2. Top level
 ------------

@@ -89,3 +89,30 @@ was judged near enough to go on to detailed routing: on the two-row slice
 the routed and extracted slice had read within 13 ps of global route, and
 the routing stage is followed by the threshold-voltage repair of the ECO
 stage.
+
+4. Detailed route
+-----------------
+
+Variant B's database was taken on by the make rules of commit eda1dd1
+(route stage at twelve threads under jemalloc) from 08:19 on 2026-12-27.
+The detailed router's violations after each pass were:
+
+=====  ==========  ========  =====  ==========  ========
+Pass   Violations  Time      Pass   Violations  Time
+=====  ==========  ========  =====  ==========  ========
+0      35,751      17 min    6      1,578       9 min
+1      17,568      22 min    7      1,346       7 min
+2      15,987      19 min    8      1,174       11 min
+3      5,602       17 min    9      1,095       17 min
+4      3,117       12 min    10     819         18 min
+5      2,199       7 min     11     678         --
+=====  ==========  ========  =====  ==========  ========
+
+The two-row slice of slice run 15 went from 24,378 to 5,858 violations in
+three passes and to 37 after five, and its route took 81 minutes in all.
+The report after pass 5 placed 1,066 of its 2,199 violations on M2 and
+most of them (1,410) in the 10 um by 30 um of the logic band at x 50 to
+60 um, y 30 to 60 um, the band below the sample-store bank-0 pair; end-of-line
+keep-out (953), shorts (560) and metal spacing (326) lead. The route was
+still running when this record was written; no routed, extracted or
+signed-off figure of this slice exists yet.

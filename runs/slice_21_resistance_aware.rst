@@ -90,6 +90,14 @@ the routed and extracted slice had read within 13 ps of global route, and
 the routing stage is followed by the threshold-voltage repair of the ECO
 stage.
 
+The figures after the reroutes carry a caveat. From the first reroute on,
+every estimate of the stage printed [WARNING EST-0026] "Missing route to
+pin" (more than 1,000, the message limit), as run 17's did: the global
+router, called again on the same database, left routes that miss the pins
+of some cells, so the stage's last figures are read partly on routes
+that were not made for the final placement. How many nets were left so
+was not counted. Only the extracted route will give this slice's figures.
+
 4. Detailed route
 -----------------
 

@@ -84,7 +84,10 @@ set_global_routing_layer_adjustment M2-M5 0.20
 
 # The incremental route after this repair stopped in slice run 16 on a net
 # that its region could not reach (GRT-0183, heap underflow in the 3D maze
-# route), so the whole design is routed again after each repair.
+# route), so global_route is called again after each repair instead of the
+# incremental route. The estimates after it report missing routes to pins
+# of some moved cells ([WARNING EST-0026], slice runs 17 and 21), so it does
+# not route every net again.
 detailed_placement
 global_route {*}$route_options -congestion_report_file $build_dir/route_congestion_repair.rpt
 

@@ -122,8 +122,8 @@ The report after pass 5 placed 1,066 of its 2,199 violations on M2 and
 most of them (1,410) in the 10 um by 30 um of the logic band at x 50 to
 60 um, y 30 to 60 um, the band below the sample-store bank-0 pair; end-of-line
 keep-out (953), shorts (560) and metal spacing (326) lead. The cells of the
-global-routed database fill every 10 x 10 um bin of the logic band to 52%
-to 66% of its area, that area included (59% to 66%), so the spot is one
+global-routed database fill every 10 x 10 um bin of the logic band west of
+x = 130 um to 51% to 66% of its area, the hot area included (59% to 66%), so the spot is one
 of wiring (the bank-0 channel's mouth and the order state's readers), not
 of cell density. The route was
 still running when this record was written; no routed, extracted or

@@ -113,7 +113,8 @@ Pass   Violations  Time      Pass   Violations  Time
 2      15,987      19 min    8      1,174       11 min
 3      5,602       17 min    9      1,095       17 min
 4      3,117       12 min    10     819         18 min
-5      2,199       7 min     11     678         --
+5      2,199       7 min     11     678         20 min
+--     --          --        12     655         33 min
 =====  ==========  ========  =====  ==========  ========
 
 The two-row slice of slice run 15 went from 24,378 to 5,858 violations in

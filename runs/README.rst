@@ -122,6 +122,7 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 14   86e3d2a     place     +13.39    0         4.90      0         --     --
 15C  d48fc63     grt       -1,795    -323,043  -74.24    0         --     --
 15D  d48fc63     grt       -214.08   -28,342   8.99      0         --     --
+15F  ec71bcd     grt       -52.69    -4,388    6.30      0         --     --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 3 were made on 2026-12-24, runs 4 to 6 on 2026-12-25. Hold is
@@ -160,4 +161,5 @@ the five-pass probe). Run 14 widens the spine to 38 um
 Run 15 takes run 14's clock-tree database through the route stage's
 global route and repairs (``top_15_route_stage.rst``): its rows are the
 end of global routing with the stage's incremental reroute after the
-repairs (C) and with a whole reroute (D); neither is usable yet.
+repairs (C), with a second whole route (D) and with a resistance-aware
+incremental reroute (F), which the flow takes.

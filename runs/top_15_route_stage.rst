@@ -25,6 +25,8 @@ rebuilt) through the route stage's global route and repairs, on
 - E: as C, with every cell that the repairs left inside a slice outline
   moved to the nearest point outside it before the legalization (three
   threads, to the end of global routing; the script was not committed).
+- F: as C, with the incremental reroute after the repairs resistance-aware
+  as well (three threads, to the end of global routing).
 
 2. Results
 ----------
@@ -87,15 +89,20 @@ path (the spine's reset to the outstanding map). The cells over the slices
 are therefore not the cause of the largest moves nor of the reset path's
 loss; that cause was not found in this run.
 
+Step F, whose reroute of the repaired nets is resistance-aware as well,
+ended the stage's global routing at setup -52.69 ps (TNS -4,388 ps) and
+hold +6.30 ps, with no "Missing route to pin" warning. Its worst path runs
+inside the outstanding map (``outstanding[112]`` to ``oldest_group[67]``),
+and the reset path of steps C and E is no longer among the worst.
+
 3. Reading
 ----------
 
 The stage takes 60 extra iterations and a resistance-aware first route
 (no overflow, setup -236.8 ps before repair instead of -963.9 ps). The
-reroute after the repairs stays incremental, as in the first outline,
-whose stage moved cells by 39 um in all; neither it nor a whole reroute
-serves this outline yet. Buffers over the slices are moved far by the
-legalization, but moving them off the slices first (E) did not help, so
-the loss on the reset path to the outstanding map, whose buffers stand in
-the crowded south strip east of the spine, is still to be read. The top
-was not detailed-routed in this outline.
+reroute after the repairs stays incremental, as in the first outline, and
+is resistance-aware too (step F: -52.7 ps and +6.3 ps at the end of global
+routing, against -1,794.7 ps without the mode). The loss of C was the
+reroute's: E, which kept the repair's buffers off the slices, lost as
+much. The stage was not taken into detailed routing in this run, and the
+top has not been routed in this outline.

@@ -39,16 +39,16 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Only the repaired nets are routed again. This reroute is not yet right in
-# the frozen outline (top run 15): after a repair to +0.8 ps setup and
-# +10.1 ps hold, the legalization moved cells up to 104 um, and the stage
-# read -1,794.7 ps setup and -74.2 ps hold on the reset and clock nets of
-# the crowded south strip east of the spine. A whole reroute instead read
-# -214.1 ps and +9.0 ps; moving the repair's buffers off the slices before
-# the legalization did not help (-1,861.9 ps).
+# Only the repaired nets are routed again, resistance-aware as well. In the
+# frozen outline (top run 15) the legalization after a repair to +0.8 ps
+# setup and +10.1 ps hold moved cells up to 104 um, and a reroute of the
+# changed nets without the mode read -1,794.7 ps setup and -74.2 ps hold on
+# the reset and clock nets of the crowded south strip east of the spine; a
+# second whole route read -214.1 ps. With the mode the stage read -52.7 ps
+# setup and +6.3 ps hold at the end of global routing.
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_displacement
-global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
+global_route -resistance_aware -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
 
 global_connect
 write_db $build_dir/grt.odb

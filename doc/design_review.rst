@@ -159,8 +159,9 @@ run 17) until the global router's resistance-aware mode took them out
 logic band holds all the cells, and the route fills 52% of M2 to M5
 against 47% for the two-row slice; the detailed router converges slowly
 there, with its violations gathered below the bank-0 pair. The top's
-route stage loses its repaired timing when the repair's buffers, placed
-over the slices, are legalized far away (top run 15). Until both levels
+route stage kept its repaired timing only once the reroute of the repaired
+nets was resistance-aware too (top run 15: -52.7 ps instead of -1,795 ps
+at the end of global routing). Until both levels
 are routed and signed off in this outline, the two-row slice of slice
 run 15 remains the only signed slice, and it makes a 1.4:1 die of about
 78,900 um2 or a 70,000 um2 die of about 1.2:1.

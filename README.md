@@ -27,12 +27,10 @@ register files in one row of four facing pairs, in a die of 317.1 x 218.2 um
   its violations gathered below one register-file pair (678 after twelve
   passes and about 3 h 25 min); no routed slice of this outline exists yet.
 - Top: placed and taken through its clock tree on the slice's clock-tree
-  abstract (top run 14). Its route stage's first route now has no overflow
-  (top run 15), but the reroute after its repairs does not yet serve this
-  outline: after a repair to +0.8 ps the legalization moves cells up to
-  104 um, and the incremental reroute leaves -1,795 ps on the spine's
-  reset path to the outstanding map. The top has not been routed in this
-  outline.
+  abstract (top run 14). With resistance-aware routes its route stage's
+  global routing ends with no overflow at setup -52.7 ps, hold +6.3 ps
+  (top run 15, -1,795 ps with the earlier reroute). The top has not been
+  detailed-routed in this outline.
 - `make signoff` has not run in one piece; its chain is longer than a
   session in this outline (slice global route 74 min, and its detailed
   route over 3 h 25 min without converging, in slice run 21).

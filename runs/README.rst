@@ -45,6 +45,11 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 20   206e24a     grt       --        --        --        (0232)    --     --
 21B  eda1dd1     grt       -24.72    -177.62   7.44      0         --     --
 21B  eda1dd1     route     --        --        --        --        (678)  --
+22G  7ea4515     grt       --        --        --        2,266     --     --
+22P  7ea4515     grt       --        --        --        207       --     --
+22Q  7ea4515     grt       --        --        --        825       --     --
+22R  7ea4515     grt       --        --        --        75        --     --
+22O  7ea4515     grt       -2.57     -2.57     5.36      0         --     --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 6 were made on 2026-12-24, and later runs on 2026-12-25. From
@@ -86,9 +91,14 @@ Run 19 reverses the pair order and stopped the same way
 incremental; its last one printed GRT-0232 (``slice_20_incremental_reroutes.rst``).
 Run 21 tries the global router's timing-aware settings in five variants;
 its rows are variant B, whose resistance-aware routes end the stage at
--24.72 ps and are the flow's, and its detailed route, still running when
-recorded, with the router's count after twelve passes in brackets
-(``slice_21_resistance_aware.rst``).
+-24.72 ps and are the flow's, and its detailed route, stopped in its
+fourteenth pass as not converging, with the router's count after twelve
+passes in brackets (``slice_21_resistance_aware.rst``). Run 22 tries four
+reliefs of the one-row slice's wiring hotspot (G, P, Q, R), each of which
+overflowed the stage's first global route, and then rebuilds the two-row
+slice of run 15 with the flow of commit 7ea4515 (O); its grt row is read
+partly on routes that miss moved cells' pins (EST-0026), as run 21's
+(``slice_22_hotspot_relief.rst``).
 
 2. Top level
 ------------
@@ -123,6 +133,7 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 15C  d48fc63     grt       -1,795    -323,043  -74.24    0         --     --
 15D  d48fc63     grt       -214.08   -28,342   8.99      0         --     --
 15F  ec71bcd     grt       -52.69    -4,388    6.30      0         --     --
+16   ec71bcd     route     --        --        --        --        (590)  --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 3 were made on 2026-12-24, runs 4 to 6 on 2026-12-25. Hold is
@@ -163,3 +174,6 @@ global route and repairs (``top_15_route_stage.rst``): its rows are the
 end of global routing with the stage's incremental reroute after the
 repairs (C), with a second whole route (D) and with a resistance-aware
 incremental reroute (F), which the flow takes.
+Run 16 takes run 15 F's database through the route stage's detailed route
+alone, stopped after nine passes with the router's count in brackets
+(``top_16_route_probe.rst``).

@@ -127,5 +127,6 @@ global-routed database fill every 10 x 10 um bin of the logic band west of
 x = 130 um to 51% to 66% of its area, the hot area included (59% to 66%), so the spot is one
 of wiring (the bank-0 channel's mouth and the order state's readers), not
 of cell density. The route was
-still running when this record was written; no routed, extracted or
-signed-off figure of this slice exists yet.
+stopped by PID in pass 13, about 4 h 30 min into the stage, as not
+converging; no routed, extracted or signed-off figure of this slice
+exists. Slice run 22 tries to relieve the hotspot.

@@ -86,12 +86,14 @@ to F6 are listed below.
 ===  ==============================================  ========  ==============================================  ==============================
 ID   Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ==============================
-F1   The die is 329.2 x 239.8 um (78,928 um2) for    serious   The outline is frozen from 54% starting         sign-off goals at both levels,
+F1   The die is 329.2 x 239.8 um (78,928 um2) for    serious   The outline was frozen from 54% starting        sign-off goals at both levels,
      about 32,800 um2 of cells and macros, because             utilization (goals of at most 70,000 um2 for    floorplan checks of both
-     a 74.3 um spine strip at about 13% fill kept              the die and 14,000 um2 for the slice). The      levels, slice run 16
-     the die's aspect beside a 108 um tall slice.              slice is one row of four facing macro pairs,    (open: slice route, slice
-                                                               the spine 38 um wide (30 um did not route,      run 21; top route, top
-                                                               top runs 12 to 14).                             run 15)
+     a 74.3 um spine strip at about 13% fill kept              the die and 14,000 um2 for the slice) as a      levels (top: die area fails),
+     the die's aspect beside a 108 um tall slice.              slice with one row of four facing macro pairs   slice runs 21 and 22, top runs
+                                                               and a 38 um spine. That slice did not route,    14 to 17 (open: die goal)
+                                                               so the two-row slice (13,390 um2) stands with
+                                                               a 75.2 um spine (78,925 um2); the die goal
+                                                               stays pending.
 F2   The top's n-well item finds about 2,200         serious   One tap master (``TAPCELL_ASAP7_75t_L``) at     top sign-off ``lvs``
      n-wells without a tap inside the slices, and              both levels. With the taps of top run 11
      the top's database holds no master of the                 swapped to it, ``lvs`` passed all 7 items.
@@ -144,24 +146,22 @@ P5   The power density was given over the slice      minor     The density is gi
 P6   The die width of the outline table did not      note      The table gives the snapped widths.             --
      add up.
 P7   The spine (30.24 um) is wider than the 10 um    note      The spine holds the top's own rows, so it is    floorplan check of the top
-     channel limit.                                            not a channel. The check holds it to 38 to
-                                                               39 um (38.02 um since top run 14) and the
-                                                               pair channel to 10 um.
+     channel limit.                                            not a channel. The check holds it to 20 to
+                                                               76 um (75.17 um with the two-row slices) and
+                                                               the pair channel to 10 um.
 ===  ==============================================  ========  ==============================================  ==============================
 
 4 Open risks
 ============
 
-The slice of the frozen outline routed without overflow only with detours
-that cost about 180 ps of setup (-196 ps at the end of global route, slice
-run 17) until the global router's resistance-aware mode took them out
-(-24.7 ps, slice run 21). With four register-file pairs in one row the
-logic band holds all the cells, and the route fills 52% of M2 to M5
-against 47% for the two-row slice; the detailed router converges slowly
-there, with its violations gathered below the bank-0 pair. The top's
-route stage kept its repaired timing only once the reroute of the repaired
-nets was resistance-aware too (top run 15: -52.7 ps instead of -1,795 ps
-at the end of global routing). Until both levels
-are routed and signed off in this outline, the two-row slice of slice
-run 15 remains the only signed slice, and it makes a 1.4:1 die of about
-78,900 um2 or a 70,000 um2 die of about 1.2:1.
+The slice of the frozen outline (one row of four register-file pairs,
+98.28 um tall) did not route. Its global route closed only with the
+router's resistance-aware mode (-24.7 ps, slice run 21), its detailed route
+stood at 655 violations after thirteen passes below the sample-store pairs,
+and four reliefs of that spot overflowed the first global route (slice run
+22). The flow therefore keeps the two-row slice of slice runs 14 and 15
+(108 um tall), which routes (slice run 22, variant O), and the 1.4:1 die
+then measures 78,925 um2 against the 70,000 um2 goal, which stays pending.
+A die within the goal would need either a one-row slice that routes or a
+die of about 1.2:1. The top's route stage keeps its repaired timing only
+with a resistance-aware reroute of the repaired nets (top run 15).

@@ -15,11 +15,13 @@ and 8.
 
 The slice is signed off in slice run 15. The top is not signed off, because
 its sign-off run with that slice ended SIGNOFF OPEN on one ``lvs`` item (top
-run 11, section 9). Both runs were built in the earlier outline, with a slice
-of 123.984 x 108.000 um in a die of 329.184 x 239.760 um. The frozen outline of
-section 2 has not yet been built. Every measured figure in these notes
-therefore comes from runs in the earlier outline, most of them from slice
-run 15 and top run 11, and none is yet measured in the frozen outline.
+run 11, section 9). Both runs were built in the outline of section 2, a slice
+of 123.984 x 108.000 um in a die of 329.184 x 239.760 um, which the flow
+builds again after the flatter outline of the die-area goal did not route
+(section 9). Most measured figures in these notes come from slice run 15 and
+top run 11; the flow's current scripts have rebuilt the slice to global
+route (slice run 22, variant O) and the top to its clock tree on that
+slice's clock-tree abstract (top run 17).
 
 1.1 Hand-off folder
 -------------------
@@ -88,59 +90,59 @@ check fails on it. No run record yet holds a hand-off folder.
 2.1 Outline
 -----------
 
-The frozen outline is derived in the Kewanee-ROP specification, section 8,
-from the synthesized cells and macros at 54% starting utilization. Its sizes
-are given below.
+The outline is derived in the Kewanee-ROP specification, section 8, from the
+synthesized cells and macros at 54% starting utilization. Its sizes are given
+below (top run 17).
 
 ====================================  ======================
 Item                                  Size
 ====================================  ======================
-Slice outline                         136.512 x 98.280 um
-Slice core (174 row pairs)            134.784 x 93.960 um
-Die                                   317.088 x 218.160 um
-Die area                              69,176 um2
-Aspect ratio                          1.45 : 1
-Spine strip between the pairs         38.016 um
-Pair channel                          5.400 um
+Slice outline                         123.984 x 108.000 um
+Slice core (384 rows)                 122.256 x 103.680 um
+Die                                   329.184 x 239.760 um
+Die area                              78,925 um2
+Aspect ratio                          1.37 : 1
+Spine strip between the pairs         75.168 um
+Pair channel                          6.504 um
 South strip                           12.960 um
 West and east margins                 3.024 um
-North margin                          3.240 um
+North margin                          4.296 um
 ====================================  ======================
 
 2.2 Slice copies
 ----------------
 
 All four copies come from one master, whose pins lie on its east edge and
-whose macro row lies along its north edge. They are placed as below, so that
-every copy has its pins on the spine and its macro row on the pair channel.
+whose macros stand in four columns west of its logic. They are placed as
+below, so that every copy has its pins on the spine.
 The origin is the lower-left corner of the placed copy, as in the DEF, and is
 snapped to 0.432 um in x and 2.160 um in y.
 
-============  ==========  ===========  ===================  =========  ==========
-Copy          Position    Orientation  Origin (um)          Pin edge   Macro row
-============  ==========  ===========  ===================  =========  ==========
-``u_slice0``  southwest   R0           3.024, 12.960        east       north
-``u_slice1``  southeast   MY           177.552, 12.960      west       north
-``u_slice2``  northwest   MX           3.024, 116.640       east       south
-``u_slice3``  northeast   R180         177.552, 116.640     west       south
-============  ==========  ===========  ===================  =========  ==========
+============  ==========  ===========  ===================  =========
+Copy          Position    Orientation  Origin (um)          Pin edge
+============  ==========  ===========  ===================  =========
+``u_slice0``  southwest   R0           3.024, 12.960        east
+``u_slice1``  southeast   MY           202.176, 12.960      west
+``u_slice2``  northwest   MX           3.024, 127.464       east
+``u_slice3``  northeast   R180         202.176, 127.464     west
+============  ==========  ===========  ===================  =========
 
 The copies are placed FIRM. The top's own rows exist only in the spine strip
 and the south strip, and stand 1.08 um clear of the slices. They carry taps of
 the slices' own master, ``TAPCELL_ASAP7_75t_L``, every 25 um. The floorplan
-check holds the spine to 38 to 39 um and the pair channel to at most 10 um.
+check holds the spine to 20 to 76 um and the pair channel to at most 10 um.
 
 2.3 Block pins
 --------------
 
 The block's signal pins lie on three edges, as below. Each pin is 0.40 um deep
 and centred on a track of its own layer, and the layers turn in the order
-given from one pin to the next. The spine's centre lies at x = 154.656 um.
+given from one pin to the next. The spine's centre lies at x = 164.592 um.
 
 ====================================  =====  ==================================  ===============
 Group                                 Pins   Edge and span                       Layers
 ====================================  =====  ==================================  ===============
-Rasterizer and shader return          585    south, 29.0 um centred on the       M3, M5, M7
+Rasterizer and shader return          585    south, 72.0 um centred on the       M3, M5, M7
                                              spine
 Color cache                           131    north, 20.0 um centred on the       M3, M5, M7
                                              spine
@@ -182,10 +184,10 @@ master's east edge on M4, each 0.300 x 0.024 um with its centre 0.150 um
 inside the edge. They run from south to north in the groups ``app_``,
 ``ret_``, ``rsv_``, ``px_``, ``cfg_``, ``sts_`` and ``scan_``, each by name and
 bit, with ``clk``, ``clk_en`` and ``rst_n`` at the middle of the edge, where
-the top's tree arrives. They are spread evenly over 90.0 um of the edge, about
-0.31 um apart, on the 48 nm M4 track grid. The slice is 174 row pairs tall, a
-count of 2 modulo 4, which puts its height 24 nm off the M4 pitch, so the pins
-of the MX and R180 copies land on the top's M4 tracks as the master's do.
+the top's tree arrives. They are spread evenly over 99.7 um of the edge, about
+0.34 um apart, on the 48 nm M4 track grid. The slice is 108.000 um tall, 2,250
+M4 pitches, so the pins of the MX and R180 copies land on the top's M4 tracks
+as the master's do.
 
 2.5 Pin order
 -------------
@@ -202,7 +204,7 @@ The slice file lists the master first, its pins in order along its east edge,
 and then each placed copy with the same rows in the same order. All copies
 come from one master, so a pin at offset (x, y) in the master lies in a copy
 at the offset that its orientation gives, with W and H the master's width and
-height (136.512 and 98.280 um in the frozen outline). Layer and direction do
+height (123.984 and 108.000 um). Layer and direction do
 not change. The rule is given below.
 
 ===========  ============  =====================  =======================
@@ -220,8 +222,7 @@ master's southernmost pin is the northernmost pin of ``u_slice2`` and
 database with the rule applied to the slice's own database, and fails on any
 difference.
 
-The offsets of the frozen outline are not yet measured. The excerpt below is
-taken from slice run 15 with top run 11, in the earlier outline (W =
+The excerpt below is taken from slice run 15 with top run 11 (W =
 123.984 um, H = 108.000 um), and shows the rule at work (offsets in um).
 
 ==================  ================  ================  ================  ================  =================
@@ -236,7 +237,7 @@ Pin                 Master            ``u_slice0`` R0   ``u_slice1`` MY   ``u_sl
 ==================  ================  ================  ================  ================  =================
 
 The block's own pins are listed in the same way, as in the rows below from top
-run 11 in the earlier die.
+run 11.
 
 ===============  =========  =====  =====  ========  ========
 Pin              Direction  Edge   Layer  x (um)    y (um)
@@ -452,14 +453,14 @@ Layer                  Shapes                                       Width     Pi
 =====================  ===========================================  ========  ==========================
 M1, M2                 VDD and VSS rails along the rows             0.018 um  every row
 M5                     one VDD and one VSS strap, 0.072 um apart    0.120 um  2.700 um, first pair
-                                                                              1.050 um from the west
+                                                                              0.744 um from the west
                                                                               core edge
 =====================  ===========================================  ========  ==========================
 
 The register files' supply pins are M4 rails across each macro, and the M5
 straps that cross a macro are dropped onto them. The offset keeps every strap
-pair at least 0.79 um from the pin columns of the macro pairs, which repeat
-every 32.4 um (twelve strap pitches).
+at least 0.42 um from the pin column of each register file (east edges at
+9.224, 27.584, 46.052 and 64.412 um).
 
 7.2 Top grid
 ------------
@@ -544,10 +545,10 @@ Top not signed off, ``lvs`` ``wells``      2,236 n-wells reported without a tap 
                                            copies (2,216 on top runs 8 and 9), while the slice's   run 15
                                            own run passes the item and the project's wells check
                                            passes on the same GDS
-Frozen outline not built                   die goal at most 70,000 um2, against 78,928 um2 built   top run 11; slice
-                                           and 69,176 um2 placed in the frozen outline; the        run 17; top run 14
-                                           frozen outline's slice reads setup -196 ps at the end
-                                           of global route
+Die area over its goal                     78,925 um2 against at most 70,000 um2; the flatter      top run 17; slice runs
+                                           outline that meets it (69,176 um2, one-row slices)      21 and 22; top runs 14
+                                           did not route: 655 detailed-route violations after      to 16
+                                           thirteen passes in its slice
 Thin hold at the fast corner, top          +4.31 ps on a scan path inside the spine, in the flow,  top run 11
                                            flat timing and sign-off alike
 Thin hold at the fast corner, slice        +3.57 ps in sign-off, +3.75 ps in the flow              slice run 15
@@ -565,9 +566,6 @@ Shift-mode timing inside the slices        OpenSTA passes no clock through a gat
 Register-file pin access                   one M4 short at a register file's pins, 24 nm from its  slice runs 14 and 15
                                            own M4 rails, held until pass 42 of the detailed route
                                            (slice run 12 ended with two)
-Sign-off feed points                       972 points in the top's sign-off configuration, up to   top run 11
-                                           x = 320.580 um and y = 233.213 um, laid out for the
-                                           earlier die
 ``make signoff`` in one piece              not run, since the pair was built by the stage          slice runs 14 and 15,
                                            targets in two clones                                   top runs 10 and 11
 Repair-stage faults                        repair_design stopped on top runs 9 and 11, and under   slice run 14, top runs 9

@@ -411,103 +411,98 @@ Total                                                  6,834 um2
 Core area at 54% utilization                           12,656 um2
 =====================================================  =============
 
-The core aspect is set to 1.475, so that the slice is about 1.4:1 wide with
-its margins. The core height is rounded up to whole row pairs of 0.54 um, so
-the rails of the MX and R180 copies stay in phase with the rows of the top,
-and to a pair count of 2 modulo 4 (174 pairs, 93.96 um). The slice height is
-then 24 nm off the 48 nm M4 pitch, so the pins of the mirrored copies land on
-the top's M4 tracks as the master's do. The width is rounded to the 0.432 um
-grid of sites and M5 tracks. The margins are 0.864 um at the sides and
-2.16 um at the north and south edges. The outline is given below.
+The core aspect is set to 1.42. The core is rounded to whole rows and to the
+0.432 um grid of sites and M5 tracks, with margins of 0.864 um at the sides
+and 2.16 um at the north and south edges. The outline is given below.
 
 ==========================  ======================  =================
 Item                        Size                    Goal
 ==========================  ======================  =================
-Core                        134.784 x 93.960 um
-Slice outline               136.512 x 98.280 um
-Slice outline area          13,416 um2              at most 14,000 um2
+Core                        122.256 x 103.680 um
+Starting utilization        53.9%                   54%
+Slice outline               123.984 x 108.000 um
+Slice outline area          13,390 um2              at most 14,000 um2
 ==========================  ======================  =================
 
-Inside the master (spine to the east, pair channel to the north) the eight
-macros stand in one row along the north core edge as four facing pairs. Each
-pair is an MY macro with its pins on its east edge and an R0 macro with its
-pins on its west edge, and the two share one 12.7 um pin channel that
-opens south onto the logic. From west to east the pairs are sample-store bank 1,
-sample-store bank 0, park buffer and order list, so the order list stands
-nearest the merge logic at the spine edge. A pair is 29.42 um wide and the
-pairs repeat every 32.4 um, twelve M5 strap pitches, so the row is
-126.62 um long and leaves 8.16 um beside the order list at the spine edge.
-Two rows of macros do not fit this height, because the gap between them
-would be about 25.7 um, and gaps of 26.2 and 32.2 um overflowed the global
-router (slice runs 2 and 5).
+Inside the master (spine to the east) the eight macros stand in four
+columns of two MY macros with their pins facing east, one macro flush with
+the north core edge and one with the south. From west to east the columns
+are sample-store bank 1, sample-store bank 0, park buffer and order list,
+each followed by a 10 um pin channel, so the order list stands nearest the
+merge logic at the spine edge and the logic east of it holds the order
+control, the park metadata and the input registers. The macros block M1 to
+M4, so traffic crosses the columns through the 36.5 um gap between each
+column's two macros (47.6 um in the park column) and on M5. Gaps of 26.2
+and 32.2 um overflowed the global router (slice runs 2 and 5).
 
-Each channel carries the address, data and enable signals of its two
-macros, about 420 nets, to the logic band of about 58 um below the row. The
-macros block M1 to M4 and the slice has no M6, so every net leaves through
-the channel's mouth, on about 352 M3 and 264 M5 tracks less about 33 under
-the straps: about 72% used by the raw tracks, and full at the global
-router's 25% layer adjustment. A 10 um channel overflowed the global router
-(slice run 16).
-
-Its first global route fills 52% of the M2 to M5 tracks (47% for the
-two-row slice of slice runs 14 and 15, with the same cells). Without the
-router's resistance-aware mode the routes of the logic band took detours
-that cost about 180 ps, and the global-route stage ended at -196 ps setup
-(slice run 17); with it, on every route of the stage, the stage ends at
--24.7 ps setup and +7.4 ps hold with no overflow (slice run 21). The order
-state fills the band under the western macros while its readers stand at
-the spine edge, and the detailed router's violations gather in the band
-below the bank-0 pair's channel. Centring the row on the core, so that each
-channel opens at both ends, made the route worse (51 overflowed tiles,
-slice run 18). The slice of this outline has not yet been signed off.
+A flatter slice was planned for the die-area goal (section 8.2): 136.512 x
+98.280 um with the eight macros in one row along the pair-channel edge as
+four facing pairs, the logic in a band of about 58 um below the row. It did
+not route. Its global route closed with no overflow only with the router's
+resistance-aware mode (slice run 21, -24.7 ps at the end of the stage), and
+its detailed route stood at 655 violations after thirteen passes, most of
+them in the band under the sample-store pairs, where the order state's
+per-entry logic needs more wiring than the band holds. Four reliefs of that
+spot (capacity kept free there, cell padding, a density cap, and the cap
+with cell-free pin channels) each overflowed the stage's first global route
+(slice run 22). The two-row slice routes: its first global route fills
+47% of the M2 to M5 tracks (52% for the one-row slice) with no overflow
+(slice run 22, variant O).
 
 The 291 slice pins (232 inputs and 59 outputs) lie on the spine-facing edge
-on M4, spread evenly at about 0.31 um over 90.0 um.
+on M4, spread evenly at about 0.34 um over 99.7 um.
 Mirrored copies are placed on the row grid, and the pin order of each copy
 is derived from the master.
 
 8.2 Die
 -------
 
-The die is derived from the slice outline, a spine strip of 38 um, the south
-strip and the pair channel, as below. Slice origins are snapped to 0.432 um
-in x and 2.16 um in y.
+The die is derived from the slice outline, the spine strip, the south strip
+and the pair channel, as below. The spine takes the width that brings the
+die to 1.38:1, and at least 20 um. Slice origins are snapped to 0.432 um in
+x and 2.16 um in y.
 
-=============================================  =================
-Dimension                                      Size
-=============================================  =================
-Width, 2 x 3.024 + 2 x 136.512 + 38.016        317.088 um
-Height, 12.96 + 98.28 + 5.40 + 98.28 + 3.24    218.160 um
-Area                                           69,176 um2
-Aspect ratio                                   1.45 : 1
-=============================================  =================
+=================================================  =================
+Dimension                                          Size
+=================================================  =================
+Width, 2 x 3.024 + 2 x 123.984 + 75.168            329.184 um
+Height, 12.96 + 108.00 + 6.504 + 108.00 + 4.296    239.760 um
+Area                                               78,925 um2
+Aspect ratio                                       1.37 : 1
+=================================================  =================
 
 The die area goal is at most 70,000 um2. It was derived from four slices at
 54% starting utilization (about 13,480 um2 each), the spine's cells at 54%
 (about 5,000 um2), 6 um pair channels and 3 um edge margins (about
-4,900 um2), and 10% for the pin strips and the spine's wide buses.
+4,900 um2), and 10% for the pin strips and the spine's wide buses. With the
+two-row slices the die misses it by 8,925 um2 (13%): at 1.4:1 the 108 um
+slices need a 75 um spine, whose rows the spine's cells fill to about 13%.
+Within the goal the same slices would give a die of about 1.2:1, against
+the requirement of about 1.4:1. The goal stays open (sign-off's pending
+list), with the one-row slice of section 8.1 as the outline that would
+meet it once it routes. Its top was placed with a 38 um spine in a die of
+317.088 x 218.160 um (69,176 um2) and routed globally with no overflow
+(top runs 14 and 15); its detailed route stood at 590 violations after nine
+passes on the slice's clock-tree abstract (top run 16).
 
 The slice pairs sit west and east of a north-south spine strip. The two
-slices of a row stand 38.02 um apart across the spine, and the two slices
-of a pair 5.40 um apart, inside the 10 um channel limit. The spine holds the
+slices of a row stand 75.17 um apart across the spine, and the two slices of
+a pair 6.50 um apart, inside the 10 um channel limit. The spine holds the
 top's own rows, so it is not a channel. The floorplan check holds the spine
-to 38 to 39 um and the pair channel to at most 10 um. A 30 um spine was
-planned first: about 1,590 nets crossed its south end on about 1,460
-vertical tracks, and the best of its placements left 50 overflowed tiles in
-the global router's 30-iteration probe (top runs 12 and 13). At 38 um the
-probe ends with none (top run 14). A south strip 12.96 um tall runs along the whole south
-edge under the slices. It holds the clock and reset roots and the APB logic
-at the corner, and the rasterizer and shader input registers at the spine.
-Standard-cell rows exist only in the spine and the south strip, and stand
-1.08 um clear of the slices. Their cells fill 26% of the rows after
-placement (top run 14).
+to 20 to 76 um, the aspect to 1.3 to 1.5 and the pair channel to at most
+10 um, and reports the die area against the goal. A south strip 12.96 um
+tall runs along the whole south edge under the slices. It holds the clock
+and reset roots and the APB logic at the corner, and the rasterizer and
+shader input registers at the spine. Standard-cell rows exist only in the
+spine and the south strip, and stand 1.08 um clear of the slices. Their
+cells fill 13% of the rows after placement (top run 17).
 
 The 585 rasterizer and shader pins sit on the south edge within the spine's
-width, over 29 um on M3, M5 and M7, which is about 0.15 um per pin on each
+width, over 72 um on M3, M5 and M7, which is about 0.37 um per pin on each
 layer, so that no south net runs under a slice. Their first registers are in
-the south strip beside them. The color cache pins sit on the north edge at the spine. APB,
-``clk`` and ``rst_n`` sit at the southwest corner, and the scan pins on the
-west edge near it. Slice and top use the same tap master
+the south strip beside them. The color cache pins sit on the north edge at
+the spine. APB, ``clk`` and ``rst_n`` sit at the southwest corner, and the
+scan pins on the west edge near it. Slice and top use the same tap master
 (``TAPCELL_ASAP7_75t_L``), so that the top's database holds the master of
 every tap in its GDS.
 
@@ -532,8 +527,8 @@ top        2.5%    bump footprints on the M9 straps at a 50 um bump pitch
 The drop is computed with the macro powers of the requirements, 1.5 mW for
 each 128x64 and 1.0 mW for each 64x64 at 1.0 GHz, which gives 11 mW per slice
 and 44 mW in all. Sign-off's power figure of the whole block, logic
-included, was 281 mW in top run 11, which is about 4.1 W/mm2 over the
-0.068 mm2 die of the frozen outline. One point feed per bump leaves the top
+included, was 281 mW in top run 11, which is about 3.6 W/mm2 over its
+0.079 mm2 die (about 4.1 W/mm2 over the 0.068 mm2 of the die-area goal). One point feed per bump leaves the top
 short of its share at this density (design review, finding R9), so each
 bump feeds all M9 straps under its footprint.
 

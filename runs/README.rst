@@ -134,6 +134,8 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 15D  d48fc63     grt       -214.08   -28,342   8.99      0         --     --
 15F  ec71bcd     grt       -52.69    -4,388    6.30      0         --     --
 16   ec71bcd     route     --        --        --        --        (590)  --
+17   5458e72     place     +4.92     0         3.77      0         --     --
+17   5458e72     grt       +15.66    0         9.69      0         --     --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 3 were made on 2026-12-24, runs 4 to 6 on 2026-12-25. Hold is
@@ -177,3 +179,8 @@ incremental reroute (F), which the flow takes.
 Run 16 takes run 15 F's database through the route stage's detailed route
 alone, stopped after nine passes with the router's count in brackets
 (``top_16_route_probe.rst``).
+Run 17 is the top in the two-row outline again (75.2 um spine), built by
+make with the current flow on the clock-tree abstract of slice run 22's
+variant O; its place row gives the placement probe's overflow, and its grt
+row the end of the route stage's global routing
+(``top_17_two_row_outline.rst``).

@@ -9,13 +9,12 @@
 set target_utilization  0.54
 set utilization_margin  0.005
 set min_pin_channel     8.0
-set max_pin_channel     13.0
 set flush_margin        0.1
 set max_chain_length    500
 set slice_chains        12
 set slice_top_layer     M5
 set slice_layers        {M1 M2 M3 M4 M5}
-set pair_order          {store_bank1 store_bank0 park order_list}
+set column_order        {store_bank1 store_bank0 park order_list}
 
 set failures 0
 
@@ -89,8 +88,8 @@ check {$grid_top_layer in $slice_layers} \
   "grid top layer $grid_top_layer lies within M1 to $slice_top_layer"
 check {$pin_layer in $slice_layers} \
   "pin layer $pin_layer lies within M1 to $slice_top_layer"
-check {[lmap {pair master pattern} $macro_pairs {set pair}] eq $pair_order} \
-  "macro pairs are set west to east as $pair_order"
+check {[lmap {column master pattern} $macro_columns {set column}] eq $column_order} \
+  "macro columns are set west to east as $column_order"
 
 # ----------------------------------------------------------------------------
 # Utilization
@@ -132,78 +131,67 @@ puts [format "info placed utilization %.2f%%" [expr {100 * $placed}]]
 
 check {[llength $macros] == 8} "[llength $macros] macros are placed, 8 expected"
 
-set pairs {}
+set columns {}
 foreach inst $macros {
   set found ""
-  foreach {pair master pattern} $macro_pairs {
+  foreach {column master pattern} $macro_columns {
     if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]] \
-        && (![dict exists $pairs $pair] || [llength [dict get $pairs $pair]] < 2)} {
-      set found $pair
+        && (![dict exists $columns $column] || [llength [dict get $columns $column]] < 2)} {
+      set found $column
       break
     }
   }
   if {$found eq ""} {
-    miss "macro [$inst getName] belongs to no pair"
+    miss "macro [$inst getName] belongs to no column"
     continue
   }
-  dict lappend pairs $found $inst
+  dict lappend columns $found $inst
 }
 
-# Signal pins of a macro on the west or east side of its own centre
-proc pin_sides {inst} {
+# Pins face east when every signal pin of the macro lies on its east edge.
+foreach inst $macros {
   set box [$inst getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set west 0
-  set east 0
+  set west_pins 0
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
       continue
     }
-    if {[[$iterm getBBox] xMax] < $centre} {
-      incr west
-    } else {
-      incr east
+    if {[[$iterm getBBox] xMax] < [$box xMax] - round(0.1 * $dbu)} {
+      incr west_pins
     }
   }
-  return [list $west $east]
-}
-
-foreach inst $macros {
+  check {$west_pins == 0} "macro [$inst getName] ([$inst getOrient]) has all pins on its east edge"
   check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "macro [$inst getName] is fixed"
-  check {[um [expr {[$core yMax] - [[$inst getBBox] yMax]}]] <= $flush_margin} \
-    "macro [$inst getName] is flush with the north (pair channel) core edge"
 }
 
-# In each pair the west macro has every signal pin on its east edge and the
-# east macro every one on its west edge, so both face the channel.
 set previous_east ""
-foreach pair $pair_order {
-  if {![dict exists $pairs $pair] || [llength [dict get $pairs $pair]] != 2} {
-    miss "pair $pair holds two macros"
+foreach column $column_order {
+  if {![dict exists $columns $column] || [llength [dict get $columns $column]] != 2} {
+    miss "column $column holds two macros"
     continue
   }
-  set members [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $pairs $pair]]
-  lassign $members west_macro east_macro
-  lassign [pin_sides $west_macro] west_away west_facing
-  lassign [pin_sides $east_macro] east_facing east_away
-  check {$west_away == 0 && $west_facing > 0} \
-    "pair $pair west macro [$west_macro getName] ([$west_macro getOrient]) has all pins on its east edge"
-  check {$east_away == 0 && $east_facing > 0} \
-    "pair $pair east macro [$east_macro getName] ([$east_macro getOrient]) has all pins on its west edge"
+  set pair  [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [dict get $columns $column]]
+  set south [[lindex $pair 0] getBBox]
+  set north [[lindex $pair 1] getBBox]
 
-  set west_box [$west_macro getBBox]
-  set east_box [$east_macro getBBox]
-  set channel [um [expr {[$east_box xMin] - [$west_box xMax]}]]
-  check {$channel >= $min_pin_channel && $channel <= $max_pin_channel} \
-    [format "pin channel of pair %s is %.2f um (%.1f to %.1f um)" $pair $channel $min_pin_channel $max_pin_channel]
+  check {[$south xMin] == [$north xMin]} "column $column is aligned"
+  check {[um [expr {[$south yMin] - [$core yMin]}]] <= $flush_margin} \
+    "column $column south macro is flush with the south core edge"
+  check {[um [expr {[$core yMax] - [$north yMax]}]] <= $flush_margin} \
+    "column $column north macro is flush with the north core edge"
 
+  set west [expr {min([$south xMin], [$north xMin])}]
+  set east [expr {max([$south xMax], [$north xMax])}]
   if {$previous_east ne ""} {
-    check {[$west_box xMin] > $previous_east} "pair $pair lies east of the pair before it"
+    check {$west > $previous_east} "column $column lies east of the column before it"
+    check {[um [expr {$west - $previous_east}]] >= $min_pin_channel} \
+      [format "pin channel west of %s is %.2f um" $column [um [expr {$west - $previous_east}]]]
   }
-  set previous_east [$east_box xMax]
+  set previous_east $east
 }
 if {$previous_east ne ""} {
-  puts [format "info %.2f um between the last pair and the east core edge" [um [expr {[$core xMax] - $previous_east}]]]
+  check {[um [expr {[$core xMax] - $previous_east}]] >= $min_pin_channel} \
+    [format "pin channel east of the last column is %.2f um" [um [expr {[$core xMax] - $previous_east}]]]
 }
 
 # ----------------------------------------------------------------------------

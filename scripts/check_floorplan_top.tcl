@@ -32,7 +32,9 @@ proc verdict {ok item detail} {
 
 set aspect_range   {1.3 1.5}
 set channel_limit  10.0
-set spine_range    {38.0 39.0}
+# The spine is at least the flow's minimum and no wider than the 1.38:1
+# aspect makes it with the two-row slices (75.2 um).
+set spine_range    {20.0 76.0}
 set die_area_limit 70000.0
 set fanout_limit   15.0
 set chain_limit    500

@@ -153,222 +153,250 @@ reason = "the raw APB reset blocks every answer, because the master abandons its
 # centred on the die. pdn.tcl writes the same list into the build folder.
 [power]
 sources.VDD = [
-  ["M9", 5.580, 9.247], ["M9", 5.580, 14.580], ["M9", 5.580, 19.913], ["M9", 11.580, 9.247],
-  ["M9", 11.580, 14.580], ["M9", 11.580, 19.913], ["M9", 17.580, 9.247], ["M9", 17.580, 14.580],
-  ["M9", 17.580, 19.913], ["M9", 59.580, 9.247], ["M9", 59.580, 14.580], ["M9", 59.580, 19.913],
-  ["M9", 65.580, 9.247], ["M9", 65.580, 14.580], ["M9", 65.580, 19.913], ["M9", 71.580, 9.247],
-  ["M9", 71.580, 14.580], ["M9", 71.580, 19.913], ["M9", 113.580, 9.247], ["M9", 113.580, 14.580],
-  ["M9", 113.580, 19.913], ["M9", 119.580, 9.247], ["M9", 119.580, 14.580], ["M9", 119.580, 19.913],
-  ["M9", 125.580, 9.247], ["M9", 125.580, 14.580], ["M9", 125.580, 19.913], ["M9", 167.580, 9.247],
-  ["M9", 167.580, 14.580], ["M9", 167.580, 19.913], ["M9", 173.580, 9.247], ["M9", 173.580, 14.580],
-  ["M9", 173.580, 19.913], ["M9", 179.580, 9.247], ["M9", 179.580, 14.580], ["M9", 179.580, 19.913],
-  ["M9", 221.580, 9.247], ["M9", 221.580, 14.580], ["M9", 221.580, 19.913], ["M9", 227.580, 9.247],
-  ["M9", 227.580, 14.580], ["M9", 227.580, 19.913], ["M9", 233.580, 9.247], ["M9", 233.580, 14.580],
-  ["M9", 233.580, 19.913], ["M9", 275.580, 9.247], ["M9", 275.580, 14.580], ["M9", 275.580, 19.913],
-  ["M9", 281.580, 9.247], ["M9", 281.580, 14.580], ["M9", 281.580, 19.913], ["M9", 287.580, 9.247],
-  ["M9", 287.580, 14.580], ["M9", 287.580, 19.913], ["M9", 29.580, 36.247], ["M9", 29.580, 41.580],
-  ["M9", 29.580, 46.913], ["M9", 35.580, 36.247], ["M9", 35.580, 41.580], ["M9", 35.580, 46.913],
-  ["M9", 41.580, 36.247], ["M9", 41.580, 41.580], ["M9", 41.580, 46.913], ["M9", 83.580, 36.247],
-  ["M9", 83.580, 41.580], ["M9", 83.580, 46.913], ["M9", 89.580, 36.247], ["M9", 89.580, 41.580],
-  ["M9", 89.580, 46.913], ["M9", 95.580, 36.247], ["M9", 95.580, 41.580], ["M9", 95.580, 46.913],
-  ["M9", 137.580, 36.247], ["M9", 137.580, 41.580], ["M9", 137.580, 46.913], ["M9", 143.580, 36.247],
-  ["M9", 143.580, 41.580], ["M9", 143.580, 46.913], ["M9", 149.580, 36.247], ["M9", 149.580, 41.580],
-  ["M9", 149.580, 46.913], ["M9", 191.580, 36.247], ["M9", 191.580, 41.580], ["M9", 191.580, 46.913],
-  ["M9", 197.580, 36.247], ["M9", 197.580, 41.580], ["M9", 197.580, 46.913], ["M9", 203.580, 36.247],
-  ["M9", 203.580, 41.580], ["M9", 203.580, 46.913], ["M9", 245.580, 36.247], ["M9", 245.580, 41.580],
-  ["M9", 245.580, 46.913], ["M9", 251.580, 36.247], ["M9", 251.580, 41.580], ["M9", 251.580, 46.913],
-  ["M9", 257.580, 36.247], ["M9", 257.580, 41.580], ["M9", 257.580, 46.913], ["M9", 299.580, 36.247],
-  ["M9", 299.580, 41.580], ["M9", 299.580, 46.913], ["M9", 305.580, 36.247], ["M9", 305.580, 41.580],
-  ["M9", 305.580, 46.913], ["M9", 311.580, 36.247], ["M9", 311.580, 41.580], ["M9", 311.580, 46.913],
-  ["M9", 5.580, 63.247], ["M9", 5.580, 68.580], ["M9", 5.580, 73.913], ["M9", 11.580, 63.247],
-  ["M9", 11.580, 68.580], ["M9", 11.580, 73.913], ["M9", 17.580, 63.247], ["M9", 17.580, 68.580],
-  ["M9", 17.580, 73.913], ["M9", 59.580, 63.247], ["M9", 59.580, 68.580], ["M9", 59.580, 73.913],
-  ["M9", 65.580, 63.247], ["M9", 65.580, 68.580], ["M9", 65.580, 73.913], ["M9", 71.580, 63.247],
-  ["M9", 71.580, 68.580], ["M9", 71.580, 73.913], ["M9", 113.580, 63.247], ["M9", 113.580, 68.580],
-  ["M9", 113.580, 73.913], ["M9", 119.580, 63.247], ["M9", 119.580, 68.580], ["M9", 119.580, 73.913],
-  ["M9", 125.580, 63.247], ["M9", 125.580, 68.580], ["M9", 125.580, 73.913], ["M9", 167.580, 63.247],
-  ["M9", 167.580, 68.580], ["M9", 167.580, 73.913], ["M9", 173.580, 63.247], ["M9", 173.580, 68.580],
-  ["M9", 173.580, 73.913], ["M9", 179.580, 63.247], ["M9", 179.580, 68.580], ["M9", 179.580, 73.913],
-  ["M9", 221.580, 63.247], ["M9", 221.580, 68.580], ["M9", 221.580, 73.913], ["M9", 227.580, 63.247],
-  ["M9", 227.580, 68.580], ["M9", 227.580, 73.913], ["M9", 233.580, 63.247], ["M9", 233.580, 68.580],
-  ["M9", 233.580, 73.913], ["M9", 275.580, 63.247], ["M9", 275.580, 68.580], ["M9", 275.580, 73.913],
-  ["M9", 281.580, 63.247], ["M9", 281.580, 68.580], ["M9", 281.580, 73.913], ["M9", 287.580, 63.247],
-  ["M9", 287.580, 68.580], ["M9", 287.580, 73.913], ["M9", 29.580, 90.247], ["M9", 29.580, 95.580],
-  ["M9", 29.580, 100.913], ["M9", 35.580, 90.247], ["M9", 35.580, 95.580], ["M9", 35.580, 100.913],
-  ["M9", 41.580, 90.247], ["M9", 41.580, 95.580], ["M9", 41.580, 100.913], ["M9", 83.580, 90.247],
-  ["M9", 83.580, 95.580], ["M9", 83.580, 100.913], ["M9", 89.580, 90.247], ["M9", 89.580, 95.580],
-  ["M9", 89.580, 100.913], ["M9", 95.580, 90.247], ["M9", 95.580, 95.580], ["M9", 95.580, 100.913],
-  ["M9", 137.580, 90.247], ["M9", 137.580, 95.580], ["M9", 137.580, 100.913], ["M9", 143.580, 90.247],
-  ["M9", 143.580, 95.580], ["M9", 143.580, 100.913], ["M9", 149.580, 90.247], ["M9", 149.580, 95.580],
-  ["M9", 149.580, 100.913], ["M9", 191.580, 90.247], ["M9", 191.580, 95.580], ["M9", 191.580, 100.913],
-  ["M9", 197.580, 90.247], ["M9", 197.580, 95.580], ["M9", 197.580, 100.913], ["M9", 203.580, 90.247],
-  ["M9", 203.580, 95.580], ["M9", 203.580, 100.913], ["M9", 245.580, 90.247], ["M9", 245.580, 95.580],
-  ["M9", 245.580, 100.913], ["M9", 251.580, 90.247], ["M9", 251.580, 95.580], ["M9", 251.580, 100.913],
-  ["M9", 257.580, 90.247], ["M9", 257.580, 95.580], ["M9", 257.580, 100.913], ["M9", 299.580, 90.247],
-  ["M9", 299.580, 95.580], ["M9", 299.580, 100.913], ["M9", 305.580, 90.247], ["M9", 305.580, 95.580],
-  ["M9", 305.580, 100.913], ["M9", 311.580, 90.247], ["M9", 311.580, 95.580], ["M9", 311.580, 100.913],
-  ["M9", 5.580, 117.247], ["M9", 5.580, 122.580], ["M9", 5.580, 127.913], ["M9", 11.580, 117.247],
-  ["M9", 11.580, 122.580], ["M9", 11.580, 127.913], ["M9", 17.580, 117.247], ["M9", 17.580, 122.580],
-  ["M9", 17.580, 127.913], ["M9", 59.580, 117.247], ["M9", 59.580, 122.580], ["M9", 59.580, 127.913],
-  ["M9", 65.580, 117.247], ["M9", 65.580, 122.580], ["M9", 65.580, 127.913], ["M9", 71.580, 117.247],
-  ["M9", 71.580, 122.580], ["M9", 71.580, 127.913], ["M9", 113.580, 117.247], ["M9", 113.580, 122.580],
-  ["M9", 113.580, 127.913], ["M9", 119.580, 117.247], ["M9", 119.580, 122.580], ["M9", 119.580, 127.913],
-  ["M9", 125.580, 117.247], ["M9", 125.580, 122.580], ["M9", 125.580, 127.913], ["M9", 167.580, 117.247],
-  ["M9", 167.580, 122.580], ["M9", 167.580, 127.913], ["M9", 173.580, 117.247], ["M9", 173.580, 122.580],
-  ["M9", 173.580, 127.913], ["M9", 179.580, 117.247], ["M9", 179.580, 122.580], ["M9", 179.580, 127.913],
-  ["M9", 221.580, 117.247], ["M9", 221.580, 122.580], ["M9", 221.580, 127.913], ["M9", 227.580, 117.247],
-  ["M9", 227.580, 122.580], ["M9", 227.580, 127.913], ["M9", 233.580, 117.247], ["M9", 233.580, 122.580],
-  ["M9", 233.580, 127.913], ["M9", 275.580, 117.247], ["M9", 275.580, 122.580], ["M9", 275.580, 127.913],
-  ["M9", 281.580, 117.247], ["M9", 281.580, 122.580], ["M9", 281.580, 127.913], ["M9", 287.580, 117.247],
-  ["M9", 287.580, 122.580], ["M9", 287.580, 127.913], ["M9", 29.580, 144.247], ["M9", 29.580, 149.580],
-  ["M9", 29.580, 154.913], ["M9", 35.580, 144.247], ["M9", 35.580, 149.580], ["M9", 35.580, 154.913],
-  ["M9", 41.580, 144.247], ["M9", 41.580, 149.580], ["M9", 41.580, 154.913], ["M9", 83.580, 144.247],
-  ["M9", 83.580, 149.580], ["M9", 83.580, 154.913], ["M9", 89.580, 144.247], ["M9", 89.580, 149.580],
-  ["M9", 89.580, 154.913], ["M9", 95.580, 144.247], ["M9", 95.580, 149.580], ["M9", 95.580, 154.913],
-  ["M9", 137.580, 144.247], ["M9", 137.580, 149.580], ["M9", 137.580, 154.913], ["M9", 143.580, 144.247],
-  ["M9", 143.580, 149.580], ["M9", 143.580, 154.913], ["M9", 149.580, 144.247], ["M9", 149.580, 149.580],
-  ["M9", 149.580, 154.913], ["M9", 191.580, 144.247], ["M9", 191.580, 149.580], ["M9", 191.580, 154.913],
-  ["M9", 197.580, 144.247], ["M9", 197.580, 149.580], ["M9", 197.580, 154.913], ["M9", 203.580, 144.247],
-  ["M9", 203.580, 149.580], ["M9", 203.580, 154.913], ["M9", 245.580, 144.247], ["M9", 245.580, 149.580],
-  ["M9", 245.580, 154.913], ["M9", 251.580, 144.247], ["M9", 251.580, 149.580], ["M9", 251.580, 154.913],
-  ["M9", 257.580, 144.247], ["M9", 257.580, 149.580], ["M9", 257.580, 154.913], ["M9", 299.580, 144.247],
-  ["M9", 299.580, 149.580], ["M9", 299.580, 154.913], ["M9", 305.580, 144.247], ["M9", 305.580, 149.580],
-  ["M9", 305.580, 154.913], ["M9", 311.580, 144.247], ["M9", 311.580, 149.580], ["M9", 311.580, 154.913],
-  ["M9", 5.580, 171.247], ["M9", 5.580, 176.580], ["M9", 5.580, 181.913], ["M9", 11.580, 171.247],
-  ["M9", 11.580, 176.580], ["M9", 11.580, 181.913], ["M9", 17.580, 171.247], ["M9", 17.580, 176.580],
-  ["M9", 17.580, 181.913], ["M9", 59.580, 171.247], ["M9", 59.580, 176.580], ["M9", 59.580, 181.913],
-  ["M9", 65.580, 171.247], ["M9", 65.580, 176.580], ["M9", 65.580, 181.913], ["M9", 71.580, 171.247],
-  ["M9", 71.580, 176.580], ["M9", 71.580, 181.913], ["M9", 113.580, 171.247], ["M9", 113.580, 176.580],
-  ["M9", 113.580, 181.913], ["M9", 119.580, 171.247], ["M9", 119.580, 176.580], ["M9", 119.580, 181.913],
-  ["M9", 125.580, 171.247], ["M9", 125.580, 176.580], ["M9", 125.580, 181.913], ["M9", 167.580, 171.247],
-  ["M9", 167.580, 176.580], ["M9", 167.580, 181.913], ["M9", 173.580, 171.247], ["M9", 173.580, 176.580],
-  ["M9", 173.580, 181.913], ["M9", 179.580, 171.247], ["M9", 179.580, 176.580], ["M9", 179.580, 181.913],
-  ["M9", 221.580, 171.247], ["M9", 221.580, 176.580], ["M9", 221.580, 181.913], ["M9", 227.580, 171.247],
-  ["M9", 227.580, 176.580], ["M9", 227.580, 181.913], ["M9", 233.580, 171.247], ["M9", 233.580, 176.580],
-  ["M9", 233.580, 181.913], ["M9", 275.580, 171.247], ["M9", 275.580, 176.580], ["M9", 275.580, 181.913],
-  ["M9", 281.580, 171.247], ["M9", 281.580, 176.580], ["M9", 281.580, 181.913], ["M9", 287.580, 171.247],
-  ["M9", 287.580, 176.580], ["M9", 287.580, 181.913], ["M9", 29.580, 198.247], ["M9", 29.580, 203.580],
-  ["M9", 29.580, 208.913], ["M9", 35.580, 198.247], ["M9", 35.580, 203.580], ["M9", 35.580, 208.913],
-  ["M9", 41.580, 198.247], ["M9", 41.580, 203.580], ["M9", 41.580, 208.913], ["M9", 83.580, 198.247],
-  ["M9", 83.580, 203.580], ["M9", 83.580, 208.913], ["M9", 89.580, 198.247], ["M9", 89.580, 203.580],
-  ["M9", 89.580, 208.913], ["M9", 95.580, 198.247], ["M9", 95.580, 203.580], ["M9", 95.580, 208.913],
-  ["M9", 137.580, 198.247], ["M9", 137.580, 203.580], ["M9", 137.580, 208.913], ["M9", 143.580, 198.247],
-  ["M9", 143.580, 203.580], ["M9", 143.580, 208.913], ["M9", 149.580, 198.247], ["M9", 149.580, 203.580],
-  ["M9", 149.580, 208.913], ["M9", 191.580, 198.247], ["M9", 191.580, 203.580], ["M9", 191.580, 208.913],
-  ["M9", 197.580, 198.247], ["M9", 197.580, 203.580], ["M9", 197.580, 208.913], ["M9", 203.580, 198.247],
-  ["M9", 203.580, 203.580], ["M9", 203.580, 208.913], ["M9", 245.580, 198.247], ["M9", 245.580, 203.580],
-  ["M9", 245.580, 208.913], ["M9", 251.580, 198.247], ["M9", 251.580, 203.580], ["M9", 251.580, 208.913],
-  ["M9", 257.580, 198.247], ["M9", 257.580, 203.580], ["M9", 257.580, 208.913], ["M9", 299.580, 198.247],
-  ["M9", 299.580, 203.580], ["M9", 299.580, 208.913], ["M9", 305.580, 198.247], ["M9", 305.580, 203.580],
-  ["M9", 305.580, 208.913], ["M9", 311.580, 198.247], ["M9", 311.580, 203.580], ["M9", 311.580, 208.913]
+  ["M9", 11.580, 6.547], ["M9", 11.580, 11.880], ["M9", 11.580, 17.213], ["M9", 17.580, 6.547],
+  ["M9", 17.580, 11.880], ["M9", 17.580, 17.213], ["M9", 23.580, 6.547], ["M9", 23.580, 11.880],
+  ["M9", 23.580, 17.213], ["M9", 65.580, 6.547], ["M9", 65.580, 11.880], ["M9", 65.580, 17.213],
+  ["M9", 71.580, 6.547], ["M9", 71.580, 11.880], ["M9", 71.580, 17.213], ["M9", 77.580, 6.547],
+  ["M9", 77.580, 11.880], ["M9", 77.580, 17.213], ["M9", 119.580, 6.547], ["M9", 119.580, 11.880],
+  ["M9", 119.580, 17.213], ["M9", 125.580, 6.547], ["M9", 125.580, 11.880], ["M9", 125.580, 17.213],
+  ["M9", 131.580, 6.547], ["M9", 131.580, 11.880], ["M9", 131.580, 17.213], ["M9", 173.580, 6.547],
+  ["M9", 173.580, 11.880], ["M9", 173.580, 17.213], ["M9", 179.580, 6.547], ["M9", 179.580, 11.880],
+  ["M9", 179.580, 17.213], ["M9", 185.580, 6.547], ["M9", 185.580, 11.880], ["M9", 185.580, 17.213],
+  ["M9", 227.580, 6.547], ["M9", 227.580, 11.880], ["M9", 227.580, 17.213], ["M9", 233.580, 6.547],
+  ["M9", 233.580, 11.880], ["M9", 233.580, 17.213], ["M9", 239.580, 6.547], ["M9", 239.580, 11.880],
+  ["M9", 239.580, 17.213], ["M9", 281.580, 6.547], ["M9", 281.580, 11.880], ["M9", 281.580, 17.213],
+  ["M9", 287.580, 6.547], ["M9", 287.580, 11.880], ["M9", 287.580, 17.213], ["M9", 293.580, 6.547],
+  ["M9", 293.580, 11.880], ["M9", 293.580, 17.213], ["M9", 35.580, 33.547], ["M9", 35.580, 38.880],
+  ["M9", 35.580, 44.213], ["M9", 41.580, 33.547], ["M9", 41.580, 38.880], ["M9", 41.580, 44.213],
+  ["M9", 47.580, 33.547], ["M9", 47.580, 38.880], ["M9", 47.580, 44.213], ["M9", 89.580, 33.547],
+  ["M9", 89.580, 38.880], ["M9", 89.580, 44.213], ["M9", 95.580, 33.547], ["M9", 95.580, 38.880],
+  ["M9", 95.580, 44.213], ["M9", 101.580, 33.547], ["M9", 101.580, 38.880], ["M9", 101.580, 44.213],
+  ["M9", 143.580, 33.547], ["M9", 143.580, 38.880], ["M9", 143.580, 44.213], ["M9", 149.580, 33.547],
+  ["M9", 149.580, 38.880], ["M9", 149.580, 44.213], ["M9", 155.580, 33.547], ["M9", 155.580, 38.880],
+  ["M9", 155.580, 44.213], ["M9", 197.580, 33.547], ["M9", 197.580, 38.880], ["M9", 197.580, 44.213],
+  ["M9", 203.580, 33.547], ["M9", 203.580, 38.880], ["M9", 203.580, 44.213], ["M9", 209.580, 33.547],
+  ["M9", 209.580, 38.880], ["M9", 209.580, 44.213], ["M9", 251.580, 33.547], ["M9", 251.580, 38.880],
+  ["M9", 251.580, 44.213], ["M9", 257.580, 33.547], ["M9", 257.580, 38.880], ["M9", 257.580, 44.213],
+  ["M9", 263.580, 33.547], ["M9", 263.580, 38.880], ["M9", 263.580, 44.213], ["M9", 305.580, 33.547],
+  ["M9", 305.580, 38.880], ["M9", 305.580, 44.213], ["M9", 311.580, 33.547], ["M9", 311.580, 38.880],
+  ["M9", 311.580, 44.213], ["M9", 317.580, 33.547], ["M9", 317.580, 38.880], ["M9", 317.580, 44.213],
+  ["M9", 11.580, 60.547], ["M9", 11.580, 65.880], ["M9", 11.580, 71.213], ["M9", 17.580, 60.547],
+  ["M9", 17.580, 65.880], ["M9", 17.580, 71.213], ["M9", 23.580, 60.547], ["M9", 23.580, 65.880],
+  ["M9", 23.580, 71.213], ["M9", 65.580, 60.547], ["M9", 65.580, 65.880], ["M9", 65.580, 71.213],
+  ["M9", 71.580, 60.547], ["M9", 71.580, 65.880], ["M9", 71.580, 71.213], ["M9", 77.580, 60.547],
+  ["M9", 77.580, 65.880], ["M9", 77.580, 71.213], ["M9", 119.580, 60.547], ["M9", 119.580, 65.880],
+  ["M9", 119.580, 71.213], ["M9", 125.580, 60.547], ["M9", 125.580, 65.880], ["M9", 125.580, 71.213],
+  ["M9", 131.580, 60.547], ["M9", 131.580, 65.880], ["M9", 131.580, 71.213], ["M9", 173.580, 60.547],
+  ["M9", 173.580, 65.880], ["M9", 173.580, 71.213], ["M9", 179.580, 60.547], ["M9", 179.580, 65.880],
+  ["M9", 179.580, 71.213], ["M9", 185.580, 60.547], ["M9", 185.580, 65.880], ["M9", 185.580, 71.213],
+  ["M9", 227.580, 60.547], ["M9", 227.580, 65.880], ["M9", 227.580, 71.213], ["M9", 233.580, 60.547],
+  ["M9", 233.580, 65.880], ["M9", 233.580, 71.213], ["M9", 239.580, 60.547], ["M9", 239.580, 65.880],
+  ["M9", 239.580, 71.213], ["M9", 281.580, 60.547], ["M9", 281.580, 65.880], ["M9", 281.580, 71.213],
+  ["M9", 287.580, 60.547], ["M9", 287.580, 65.880], ["M9", 287.580, 71.213], ["M9", 293.580, 60.547],
+  ["M9", 293.580, 65.880], ["M9", 293.580, 71.213], ["M9", 35.580, 87.547], ["M9", 35.580, 92.880],
+  ["M9", 35.580, 98.213], ["M9", 41.580, 87.547], ["M9", 41.580, 92.880], ["M9", 41.580, 98.213],
+  ["M9", 47.580, 87.547], ["M9", 47.580, 92.880], ["M9", 47.580, 98.213], ["M9", 89.580, 87.547],
+  ["M9", 89.580, 92.880], ["M9", 89.580, 98.213], ["M9", 95.580, 87.547], ["M9", 95.580, 92.880],
+  ["M9", 95.580, 98.213], ["M9", 101.580, 87.547], ["M9", 101.580, 92.880], ["M9", 101.580, 98.213],
+  ["M9", 143.580, 87.547], ["M9", 143.580, 92.880], ["M9", 143.580, 98.213], ["M9", 149.580, 87.547],
+  ["M9", 149.580, 92.880], ["M9", 149.580, 98.213], ["M9", 155.580, 87.547], ["M9", 155.580, 92.880],
+  ["M9", 155.580, 98.213], ["M9", 197.580, 87.547], ["M9", 197.580, 92.880], ["M9", 197.580, 98.213],
+  ["M9", 203.580, 87.547], ["M9", 203.580, 92.880], ["M9", 203.580, 98.213], ["M9", 209.580, 87.547],
+  ["M9", 209.580, 92.880], ["M9", 209.580, 98.213], ["M9", 251.580, 87.547], ["M9", 251.580, 92.880],
+  ["M9", 251.580, 98.213], ["M9", 257.580, 87.547], ["M9", 257.580, 92.880], ["M9", 257.580, 98.213],
+  ["M9", 263.580, 87.547], ["M9", 263.580, 92.880], ["M9", 263.580, 98.213], ["M9", 305.580, 87.547],
+  ["M9", 305.580, 92.880], ["M9", 305.580, 98.213], ["M9", 311.580, 87.547], ["M9", 311.580, 92.880],
+  ["M9", 311.580, 98.213], ["M9", 317.580, 87.547], ["M9", 317.580, 92.880], ["M9", 317.580, 98.213],
+  ["M9", 11.580, 114.547], ["M9", 11.580, 119.880], ["M9", 11.580, 125.213], ["M9", 17.580, 114.547],
+  ["M9", 17.580, 119.880], ["M9", 17.580, 125.213], ["M9", 23.580, 114.547], ["M9", 23.580, 119.880],
+  ["M9", 23.580, 125.213], ["M9", 65.580, 114.547], ["M9", 65.580, 119.880], ["M9", 65.580, 125.213],
+  ["M9", 71.580, 114.547], ["M9", 71.580, 119.880], ["M9", 71.580, 125.213], ["M9", 77.580, 114.547],
+  ["M9", 77.580, 119.880], ["M9", 77.580, 125.213], ["M9", 119.580, 114.547], ["M9", 119.580, 119.880],
+  ["M9", 119.580, 125.213], ["M9", 125.580, 114.547], ["M9", 125.580, 119.880], ["M9", 125.580, 125.213],
+  ["M9", 131.580, 114.547], ["M9", 131.580, 119.880], ["M9", 131.580, 125.213], ["M9", 173.580, 114.547],
+  ["M9", 173.580, 119.880], ["M9", 173.580, 125.213], ["M9", 179.580, 114.547], ["M9", 179.580, 119.880],
+  ["M9", 179.580, 125.213], ["M9", 185.580, 114.547], ["M9", 185.580, 119.880], ["M9", 185.580, 125.213],
+  ["M9", 227.580, 114.547], ["M9", 227.580, 119.880], ["M9", 227.580, 125.213], ["M9", 233.580, 114.547],
+  ["M9", 233.580, 119.880], ["M9", 233.580, 125.213], ["M9", 239.580, 114.547], ["M9", 239.580, 119.880],
+  ["M9", 239.580, 125.213], ["M9", 281.580, 114.547], ["M9", 281.580, 119.880], ["M9", 281.580, 125.213],
+  ["M9", 287.580, 114.547], ["M9", 287.580, 119.880], ["M9", 287.580, 125.213], ["M9", 293.580, 114.547],
+  ["M9", 293.580, 119.880], ["M9", 293.580, 125.213], ["M9", 35.580, 141.547], ["M9", 35.580, 146.880],
+  ["M9", 35.580, 152.213], ["M9", 41.580, 141.547], ["M9", 41.580, 146.880], ["M9", 41.580, 152.213],
+  ["M9", 47.580, 141.547], ["M9", 47.580, 146.880], ["M9", 47.580, 152.213], ["M9", 89.580, 141.547],
+  ["M9", 89.580, 146.880], ["M9", 89.580, 152.213], ["M9", 95.580, 141.547], ["M9", 95.580, 146.880],
+  ["M9", 95.580, 152.213], ["M9", 101.580, 141.547], ["M9", 101.580, 146.880], ["M9", 101.580, 152.213],
+  ["M9", 143.580, 141.547], ["M9", 143.580, 146.880], ["M9", 143.580, 152.213], ["M9", 149.580, 141.547],
+  ["M9", 149.580, 146.880], ["M9", 149.580, 152.213], ["M9", 155.580, 141.547], ["M9", 155.580, 146.880],
+  ["M9", 155.580, 152.213], ["M9", 197.580, 141.547], ["M9", 197.580, 146.880], ["M9", 197.580, 152.213],
+  ["M9", 203.580, 141.547], ["M9", 203.580, 146.880], ["M9", 203.580, 152.213], ["M9", 209.580, 141.547],
+  ["M9", 209.580, 146.880], ["M9", 209.580, 152.213], ["M9", 251.580, 141.547], ["M9", 251.580, 146.880],
+  ["M9", 251.580, 152.213], ["M9", 257.580, 141.547], ["M9", 257.580, 146.880], ["M9", 257.580, 152.213],
+  ["M9", 263.580, 141.547], ["M9", 263.580, 146.880], ["M9", 263.580, 152.213], ["M9", 305.580, 141.547],
+  ["M9", 305.580, 146.880], ["M9", 305.580, 152.213], ["M9", 311.580, 141.547], ["M9", 311.580, 146.880],
+  ["M9", 311.580, 152.213], ["M9", 317.580, 141.547], ["M9", 317.580, 146.880], ["M9", 317.580, 152.213],
+  ["M9", 11.580, 168.547], ["M9", 11.580, 173.880], ["M9", 11.580, 179.213], ["M9", 17.580, 168.547],
+  ["M9", 17.580, 173.880], ["M9", 17.580, 179.213], ["M9", 23.580, 168.547], ["M9", 23.580, 173.880],
+  ["M9", 23.580, 179.213], ["M9", 65.580, 168.547], ["M9", 65.580, 173.880], ["M9", 65.580, 179.213],
+  ["M9", 71.580, 168.547], ["M9", 71.580, 173.880], ["M9", 71.580, 179.213], ["M9", 77.580, 168.547],
+  ["M9", 77.580, 173.880], ["M9", 77.580, 179.213], ["M9", 119.580, 168.547], ["M9", 119.580, 173.880],
+  ["M9", 119.580, 179.213], ["M9", 125.580, 168.547], ["M9", 125.580, 173.880], ["M9", 125.580, 179.213],
+  ["M9", 131.580, 168.547], ["M9", 131.580, 173.880], ["M9", 131.580, 179.213], ["M9", 173.580, 168.547],
+  ["M9", 173.580, 173.880], ["M9", 173.580, 179.213], ["M9", 179.580, 168.547], ["M9", 179.580, 173.880],
+  ["M9", 179.580, 179.213], ["M9", 185.580, 168.547], ["M9", 185.580, 173.880], ["M9", 185.580, 179.213],
+  ["M9", 227.580, 168.547], ["M9", 227.580, 173.880], ["M9", 227.580, 179.213], ["M9", 233.580, 168.547],
+  ["M9", 233.580, 173.880], ["M9", 233.580, 179.213], ["M9", 239.580, 168.547], ["M9", 239.580, 173.880],
+  ["M9", 239.580, 179.213], ["M9", 281.580, 168.547], ["M9", 281.580, 173.880], ["M9", 281.580, 179.213],
+  ["M9", 287.580, 168.547], ["M9", 287.580, 173.880], ["M9", 287.580, 179.213], ["M9", 293.580, 168.547],
+  ["M9", 293.580, 173.880], ["M9", 293.580, 179.213], ["M9", 35.580, 195.547], ["M9", 35.580, 200.880],
+  ["M9", 35.580, 206.213], ["M9", 41.580, 195.547], ["M9", 41.580, 200.880], ["M9", 41.580, 206.213],
+  ["M9", 47.580, 195.547], ["M9", 47.580, 200.880], ["M9", 47.580, 206.213], ["M9", 89.580, 195.547],
+  ["M9", 89.580, 200.880], ["M9", 89.580, 206.213], ["M9", 95.580, 195.547], ["M9", 95.580, 200.880],
+  ["M9", 95.580, 206.213], ["M9", 101.580, 195.547], ["M9", 101.580, 200.880], ["M9", 101.580, 206.213],
+  ["M9", 143.580, 195.547], ["M9", 143.580, 200.880], ["M9", 143.580, 206.213], ["M9", 149.580, 195.547],
+  ["M9", 149.580, 200.880], ["M9", 149.580, 206.213], ["M9", 155.580, 195.547], ["M9", 155.580, 200.880],
+  ["M9", 155.580, 206.213], ["M9", 197.580, 195.547], ["M9", 197.580, 200.880], ["M9", 197.580, 206.213],
+  ["M9", 203.580, 195.547], ["M9", 203.580, 200.880], ["M9", 203.580, 206.213], ["M9", 209.580, 195.547],
+  ["M9", 209.580, 200.880], ["M9", 209.580, 206.213], ["M9", 251.580, 195.547], ["M9", 251.580, 200.880],
+  ["M9", 251.580, 206.213], ["M9", 257.580, 195.547], ["M9", 257.580, 200.880], ["M9", 257.580, 206.213],
+  ["M9", 263.580, 195.547], ["M9", 263.580, 200.880], ["M9", 263.580, 206.213], ["M9", 305.580, 195.547],
+  ["M9", 305.580, 200.880], ["M9", 305.580, 206.213], ["M9", 311.580, 195.547], ["M9", 311.580, 200.880],
+  ["M9", 311.580, 206.213], ["M9", 317.580, 195.547], ["M9", 317.580, 200.880], ["M9", 317.580, 206.213],
+  ["M9", 11.580, 222.547], ["M9", 11.580, 227.880], ["M9", 11.580, 233.213], ["M9", 17.580, 222.547],
+  ["M9", 17.580, 227.880], ["M9", 17.580, 233.213], ["M9", 23.580, 222.547], ["M9", 23.580, 227.880],
+  ["M9", 23.580, 233.213], ["M9", 65.580, 222.547], ["M9", 65.580, 227.880], ["M9", 65.580, 233.213],
+  ["M9", 71.580, 222.547], ["M9", 71.580, 227.880], ["M9", 71.580, 233.213], ["M9", 77.580, 222.547],
+  ["M9", 77.580, 227.880], ["M9", 77.580, 233.213], ["M9", 119.580, 222.547], ["M9", 119.580, 227.880],
+  ["M9", 119.580, 233.213], ["M9", 125.580, 222.547], ["M9", 125.580, 227.880], ["M9", 125.580, 233.213],
+  ["M9", 131.580, 222.547], ["M9", 131.580, 227.880], ["M9", 131.580, 233.213], ["M9", 173.580, 222.547],
+  ["M9", 173.580, 227.880], ["M9", 173.580, 233.213], ["M9", 179.580, 222.547], ["M9", 179.580, 227.880],
+  ["M9", 179.580, 233.213], ["M9", 185.580, 222.547], ["M9", 185.580, 227.880], ["M9", 185.580, 233.213],
+  ["M9", 227.580, 222.547], ["M9", 227.580, 227.880], ["M9", 227.580, 233.213], ["M9", 233.580, 222.547],
+  ["M9", 233.580, 227.880], ["M9", 233.580, 233.213], ["M9", 239.580, 222.547], ["M9", 239.580, 227.880],
+  ["M9", 239.580, 233.213], ["M9", 281.580, 222.547], ["M9", 281.580, 227.880], ["M9", 281.580, 233.213],
+  ["M9", 287.580, 222.547], ["M9", 287.580, 227.880], ["M9", 287.580, 233.213], ["M9", 293.580, 222.547],
+  ["M9", 293.580, 227.880], ["M9", 293.580, 233.213]
 ]
 sources.VSS = [
-  ["M9", 32.580, 9.247], ["M9", 32.580, 14.580], ["M9", 32.580, 19.913], ["M9", 38.580, 9.247],
-  ["M9", 38.580, 14.580], ["M9", 38.580, 19.913], ["M9", 44.580, 9.247], ["M9", 44.580, 14.580],
-  ["M9", 44.580, 19.913], ["M9", 86.580, 9.247], ["M9", 86.580, 14.580], ["M9", 86.580, 19.913],
-  ["M9", 92.580, 9.247], ["M9", 92.580, 14.580], ["M9", 92.580, 19.913], ["M9", 98.580, 9.247],
-  ["M9", 98.580, 14.580], ["M9", 98.580, 19.913], ["M9", 140.580, 9.247], ["M9", 140.580, 14.580],
-  ["M9", 140.580, 19.913], ["M9", 146.580, 9.247], ["M9", 146.580, 14.580], ["M9", 146.580, 19.913],
-  ["M9", 152.580, 9.247], ["M9", 152.580, 14.580], ["M9", 152.580, 19.913], ["M9", 194.580, 9.247],
-  ["M9", 194.580, 14.580], ["M9", 194.580, 19.913], ["M9", 200.580, 9.247], ["M9", 200.580, 14.580],
-  ["M9", 200.580, 19.913], ["M9", 206.580, 9.247], ["M9", 206.580, 14.580], ["M9", 206.580, 19.913],
-  ["M9", 248.580, 9.247], ["M9", 248.580, 14.580], ["M9", 248.580, 19.913], ["M9", 254.580, 9.247],
-  ["M9", 254.580, 14.580], ["M9", 254.580, 19.913], ["M9", 260.580, 9.247], ["M9", 260.580, 14.580],
-  ["M9", 260.580, 19.913], ["M9", 302.580, 9.247], ["M9", 302.580, 14.580], ["M9", 302.580, 19.913],
-  ["M9", 308.580, 9.247], ["M9", 308.580, 14.580], ["M9", 308.580, 19.913], ["M9", 314.580, 9.247],
-  ["M9", 314.580, 14.580], ["M9", 314.580, 19.913], ["M9", 2.580, 36.247], ["M9", 2.580, 41.580],
-  ["M9", 2.580, 46.913], ["M9", 8.580, 36.247], ["M9", 8.580, 41.580], ["M9", 8.580, 46.913],
-  ["M9", 14.580, 36.247], ["M9", 14.580, 41.580], ["M9", 14.580, 46.913], ["M9", 56.580, 36.247],
-  ["M9", 56.580, 41.580], ["M9", 56.580, 46.913], ["M9", 62.580, 36.247], ["M9", 62.580, 41.580],
-  ["M9", 62.580, 46.913], ["M9", 68.580, 36.247], ["M9", 68.580, 41.580], ["M9", 68.580, 46.913],
-  ["M9", 110.580, 36.247], ["M9", 110.580, 41.580], ["M9", 110.580, 46.913], ["M9", 116.580, 36.247],
-  ["M9", 116.580, 41.580], ["M9", 116.580, 46.913], ["M9", 122.580, 36.247], ["M9", 122.580, 41.580],
-  ["M9", 122.580, 46.913], ["M9", 164.580, 36.247], ["M9", 164.580, 41.580], ["M9", 164.580, 46.913],
-  ["M9", 170.580, 36.247], ["M9", 170.580, 41.580], ["M9", 170.580, 46.913], ["M9", 176.580, 36.247],
-  ["M9", 176.580, 41.580], ["M9", 176.580, 46.913], ["M9", 218.580, 36.247], ["M9", 218.580, 41.580],
-  ["M9", 218.580, 46.913], ["M9", 224.580, 36.247], ["M9", 224.580, 41.580], ["M9", 224.580, 46.913],
-  ["M9", 230.580, 36.247], ["M9", 230.580, 41.580], ["M9", 230.580, 46.913], ["M9", 272.580, 36.247],
-  ["M9", 272.580, 41.580], ["M9", 272.580, 46.913], ["M9", 278.580, 36.247], ["M9", 278.580, 41.580],
-  ["M9", 278.580, 46.913], ["M9", 284.580, 36.247], ["M9", 284.580, 41.580], ["M9", 284.580, 46.913],
-  ["M9", 32.580, 63.247], ["M9", 32.580, 68.580], ["M9", 32.580, 73.913], ["M9", 38.580, 63.247],
-  ["M9", 38.580, 68.580], ["M9", 38.580, 73.913], ["M9", 44.580, 63.247], ["M9", 44.580, 68.580],
-  ["M9", 44.580, 73.913], ["M9", 86.580, 63.247], ["M9", 86.580, 68.580], ["M9", 86.580, 73.913],
-  ["M9", 92.580, 63.247], ["M9", 92.580, 68.580], ["M9", 92.580, 73.913], ["M9", 98.580, 63.247],
-  ["M9", 98.580, 68.580], ["M9", 98.580, 73.913], ["M9", 140.580, 63.247], ["M9", 140.580, 68.580],
-  ["M9", 140.580, 73.913], ["M9", 146.580, 63.247], ["M9", 146.580, 68.580], ["M9", 146.580, 73.913],
-  ["M9", 152.580, 63.247], ["M9", 152.580, 68.580], ["M9", 152.580, 73.913], ["M9", 194.580, 63.247],
-  ["M9", 194.580, 68.580], ["M9", 194.580, 73.913], ["M9", 200.580, 63.247], ["M9", 200.580, 68.580],
-  ["M9", 200.580, 73.913], ["M9", 206.580, 63.247], ["M9", 206.580, 68.580], ["M9", 206.580, 73.913],
-  ["M9", 248.580, 63.247], ["M9", 248.580, 68.580], ["M9", 248.580, 73.913], ["M9", 254.580, 63.247],
-  ["M9", 254.580, 68.580], ["M9", 254.580, 73.913], ["M9", 260.580, 63.247], ["M9", 260.580, 68.580],
-  ["M9", 260.580, 73.913], ["M9", 302.580, 63.247], ["M9", 302.580, 68.580], ["M9", 302.580, 73.913],
-  ["M9", 308.580, 63.247], ["M9", 308.580, 68.580], ["M9", 308.580, 73.913], ["M9", 314.580, 63.247],
-  ["M9", 314.580, 68.580], ["M9", 314.580, 73.913], ["M9", 2.580, 90.247], ["M9", 2.580, 95.580],
-  ["M9", 2.580, 100.913], ["M9", 8.580, 90.247], ["M9", 8.580, 95.580], ["M9", 8.580, 100.913],
-  ["M9", 14.580, 90.247], ["M9", 14.580, 95.580], ["M9", 14.580, 100.913], ["M9", 56.580, 90.247],
-  ["M9", 56.580, 95.580], ["M9", 56.580, 100.913], ["M9", 62.580, 90.247], ["M9", 62.580, 95.580],
-  ["M9", 62.580, 100.913], ["M9", 68.580, 90.247], ["M9", 68.580, 95.580], ["M9", 68.580, 100.913],
-  ["M9", 110.580, 90.247], ["M9", 110.580, 95.580], ["M9", 110.580, 100.913], ["M9", 116.580, 90.247],
-  ["M9", 116.580, 95.580], ["M9", 116.580, 100.913], ["M9", 122.580, 90.247], ["M9", 122.580, 95.580],
-  ["M9", 122.580, 100.913], ["M9", 164.580, 90.247], ["M9", 164.580, 95.580], ["M9", 164.580, 100.913],
-  ["M9", 170.580, 90.247], ["M9", 170.580, 95.580], ["M9", 170.580, 100.913], ["M9", 176.580, 90.247],
-  ["M9", 176.580, 95.580], ["M9", 176.580, 100.913], ["M9", 218.580, 90.247], ["M9", 218.580, 95.580],
-  ["M9", 218.580, 100.913], ["M9", 224.580, 90.247], ["M9", 224.580, 95.580], ["M9", 224.580, 100.913],
-  ["M9", 230.580, 90.247], ["M9", 230.580, 95.580], ["M9", 230.580, 100.913], ["M9", 272.580, 90.247],
-  ["M9", 272.580, 95.580], ["M9", 272.580, 100.913], ["M9", 278.580, 90.247], ["M9", 278.580, 95.580],
-  ["M9", 278.580, 100.913], ["M9", 284.580, 90.247], ["M9", 284.580, 95.580], ["M9", 284.580, 100.913],
-  ["M9", 32.580, 117.247], ["M9", 32.580, 122.580], ["M9", 32.580, 127.913], ["M9", 38.580, 117.247],
-  ["M9", 38.580, 122.580], ["M9", 38.580, 127.913], ["M9", 44.580, 117.247], ["M9", 44.580, 122.580],
-  ["M9", 44.580, 127.913], ["M9", 86.580, 117.247], ["M9", 86.580, 122.580], ["M9", 86.580, 127.913],
-  ["M9", 92.580, 117.247], ["M9", 92.580, 122.580], ["M9", 92.580, 127.913], ["M9", 98.580, 117.247],
-  ["M9", 98.580, 122.580], ["M9", 98.580, 127.913], ["M9", 140.580, 117.247], ["M9", 140.580, 122.580],
-  ["M9", 140.580, 127.913], ["M9", 146.580, 117.247], ["M9", 146.580, 122.580], ["M9", 146.580, 127.913],
-  ["M9", 152.580, 117.247], ["M9", 152.580, 122.580], ["M9", 152.580, 127.913], ["M9", 194.580, 117.247],
-  ["M9", 194.580, 122.580], ["M9", 194.580, 127.913], ["M9", 200.580, 117.247], ["M9", 200.580, 122.580],
-  ["M9", 200.580, 127.913], ["M9", 206.580, 117.247], ["M9", 206.580, 122.580], ["M9", 206.580, 127.913],
-  ["M9", 248.580, 117.247], ["M9", 248.580, 122.580], ["M9", 248.580, 127.913], ["M9", 254.580, 117.247],
-  ["M9", 254.580, 122.580], ["M9", 254.580, 127.913], ["M9", 260.580, 117.247], ["M9", 260.580, 122.580],
-  ["M9", 260.580, 127.913], ["M9", 302.580, 117.247], ["M9", 302.580, 122.580], ["M9", 302.580, 127.913],
-  ["M9", 308.580, 117.247], ["M9", 308.580, 122.580], ["M9", 308.580, 127.913], ["M9", 314.580, 117.247],
-  ["M9", 314.580, 122.580], ["M9", 314.580, 127.913], ["M9", 2.580, 144.247], ["M9", 2.580, 149.580],
-  ["M9", 2.580, 154.913], ["M9", 8.580, 144.247], ["M9", 8.580, 149.580], ["M9", 8.580, 154.913],
-  ["M9", 14.580, 144.247], ["M9", 14.580, 149.580], ["M9", 14.580, 154.913], ["M9", 56.580, 144.247],
-  ["M9", 56.580, 149.580], ["M9", 56.580, 154.913], ["M9", 62.580, 144.247], ["M9", 62.580, 149.580],
-  ["M9", 62.580, 154.913], ["M9", 68.580, 144.247], ["M9", 68.580, 149.580], ["M9", 68.580, 154.913],
-  ["M9", 110.580, 144.247], ["M9", 110.580, 149.580], ["M9", 110.580, 154.913], ["M9", 116.580, 144.247],
-  ["M9", 116.580, 149.580], ["M9", 116.580, 154.913], ["M9", 122.580, 144.247], ["M9", 122.580, 149.580],
-  ["M9", 122.580, 154.913], ["M9", 164.580, 144.247], ["M9", 164.580, 149.580], ["M9", 164.580, 154.913],
-  ["M9", 170.580, 144.247], ["M9", 170.580, 149.580], ["M9", 170.580, 154.913], ["M9", 176.580, 144.247],
-  ["M9", 176.580, 149.580], ["M9", 176.580, 154.913], ["M9", 218.580, 144.247], ["M9", 218.580, 149.580],
-  ["M9", 218.580, 154.913], ["M9", 224.580, 144.247], ["M9", 224.580, 149.580], ["M9", 224.580, 154.913],
-  ["M9", 230.580, 144.247], ["M9", 230.580, 149.580], ["M9", 230.580, 154.913], ["M9", 272.580, 144.247],
-  ["M9", 272.580, 149.580], ["M9", 272.580, 154.913], ["M9", 278.580, 144.247], ["M9", 278.580, 149.580],
-  ["M9", 278.580, 154.913], ["M9", 284.580, 144.247], ["M9", 284.580, 149.580], ["M9", 284.580, 154.913],
-  ["M9", 32.580, 171.247], ["M9", 32.580, 176.580], ["M9", 32.580, 181.913], ["M9", 38.580, 171.247],
-  ["M9", 38.580, 176.580], ["M9", 38.580, 181.913], ["M9", 44.580, 171.247], ["M9", 44.580, 176.580],
-  ["M9", 44.580, 181.913], ["M9", 86.580, 171.247], ["M9", 86.580, 176.580], ["M9", 86.580, 181.913],
-  ["M9", 92.580, 171.247], ["M9", 92.580, 176.580], ["M9", 92.580, 181.913], ["M9", 98.580, 171.247],
-  ["M9", 98.580, 176.580], ["M9", 98.580, 181.913], ["M9", 140.580, 171.247], ["M9", 140.580, 176.580],
-  ["M9", 140.580, 181.913], ["M9", 146.580, 171.247], ["M9", 146.580, 176.580], ["M9", 146.580, 181.913],
-  ["M9", 152.580, 171.247], ["M9", 152.580, 176.580], ["M9", 152.580, 181.913], ["M9", 194.580, 171.247],
-  ["M9", 194.580, 176.580], ["M9", 194.580, 181.913], ["M9", 200.580, 171.247], ["M9", 200.580, 176.580],
-  ["M9", 200.580, 181.913], ["M9", 206.580, 171.247], ["M9", 206.580, 176.580], ["M9", 206.580, 181.913],
-  ["M9", 248.580, 171.247], ["M9", 248.580, 176.580], ["M9", 248.580, 181.913], ["M9", 254.580, 171.247],
-  ["M9", 254.580, 176.580], ["M9", 254.580, 181.913], ["M9", 260.580, 171.247], ["M9", 260.580, 176.580],
-  ["M9", 260.580, 181.913], ["M9", 302.580, 171.247], ["M9", 302.580, 176.580], ["M9", 302.580, 181.913],
-  ["M9", 308.580, 171.247], ["M9", 308.580, 176.580], ["M9", 308.580, 181.913], ["M9", 314.580, 171.247],
-  ["M9", 314.580, 176.580], ["M9", 314.580, 181.913], ["M9", 2.580, 198.247], ["M9", 2.580, 203.580],
-  ["M9", 2.580, 208.913], ["M9", 8.580, 198.247], ["M9", 8.580, 203.580], ["M9", 8.580, 208.913],
-  ["M9", 14.580, 198.247], ["M9", 14.580, 203.580], ["M9", 14.580, 208.913], ["M9", 56.580, 198.247],
-  ["M9", 56.580, 203.580], ["M9", 56.580, 208.913], ["M9", 62.580, 198.247], ["M9", 62.580, 203.580],
-  ["M9", 62.580, 208.913], ["M9", 68.580, 198.247], ["M9", 68.580, 203.580], ["M9", 68.580, 208.913],
-  ["M9", 110.580, 198.247], ["M9", 110.580, 203.580], ["M9", 110.580, 208.913], ["M9", 116.580, 198.247],
-  ["M9", 116.580, 203.580], ["M9", 116.580, 208.913], ["M9", 122.580, 198.247], ["M9", 122.580, 203.580],
-  ["M9", 122.580, 208.913], ["M9", 164.580, 198.247], ["M9", 164.580, 203.580], ["M9", 164.580, 208.913],
-  ["M9", 170.580, 198.247], ["M9", 170.580, 203.580], ["M9", 170.580, 208.913], ["M9", 176.580, 198.247],
-  ["M9", 176.580, 203.580], ["M9", 176.580, 208.913], ["M9", 218.580, 198.247], ["M9", 218.580, 203.580],
-  ["M9", 218.580, 208.913], ["M9", 224.580, 198.247], ["M9", 224.580, 203.580], ["M9", 224.580, 208.913],
-  ["M9", 230.580, 198.247], ["M9", 230.580, 203.580], ["M9", 230.580, 208.913], ["M9", 272.580, 198.247],
-  ["M9", 272.580, 203.580], ["M9", 272.580, 208.913], ["M9", 278.580, 198.247], ["M9", 278.580, 203.580],
-  ["M9", 278.580, 208.913], ["M9", 284.580, 198.247], ["M9", 284.580, 203.580], ["M9", 284.580, 208.913]
+  ["M9", 38.580, 6.547], ["M9", 38.580, 11.880], ["M9", 38.580, 17.213], ["M9", 44.580, 6.547],
+  ["M9", 44.580, 11.880], ["M9", 44.580, 17.213], ["M9", 50.580, 6.547], ["M9", 50.580, 11.880],
+  ["M9", 50.580, 17.213], ["M9", 92.580, 6.547], ["M9", 92.580, 11.880], ["M9", 92.580, 17.213],
+  ["M9", 98.580, 6.547], ["M9", 98.580, 11.880], ["M9", 98.580, 17.213], ["M9", 104.580, 6.547],
+  ["M9", 104.580, 11.880], ["M9", 104.580, 17.213], ["M9", 146.580, 6.547], ["M9", 146.580, 11.880],
+  ["M9", 146.580, 17.213], ["M9", 152.580, 6.547], ["M9", 152.580, 11.880], ["M9", 152.580, 17.213],
+  ["M9", 158.580, 6.547], ["M9", 158.580, 11.880], ["M9", 158.580, 17.213], ["M9", 200.580, 6.547],
+  ["M9", 200.580, 11.880], ["M9", 200.580, 17.213], ["M9", 206.580, 6.547], ["M9", 206.580, 11.880],
+  ["M9", 206.580, 17.213], ["M9", 212.580, 6.547], ["M9", 212.580, 11.880], ["M9", 212.580, 17.213],
+  ["M9", 254.580, 6.547], ["M9", 254.580, 11.880], ["M9", 254.580, 17.213], ["M9", 260.580, 6.547],
+  ["M9", 260.580, 11.880], ["M9", 260.580, 17.213], ["M9", 266.580, 6.547], ["M9", 266.580, 11.880],
+  ["M9", 266.580, 17.213], ["M9", 308.580, 6.547], ["M9", 308.580, 11.880], ["M9", 308.580, 17.213],
+  ["M9", 314.580, 6.547], ["M9", 314.580, 11.880], ["M9", 314.580, 17.213], ["M9", 320.580, 6.547],
+  ["M9", 320.580, 11.880], ["M9", 320.580, 17.213], ["M9", 8.580, 33.547], ["M9", 8.580, 38.880],
+  ["M9", 8.580, 44.213], ["M9", 14.580, 33.547], ["M9", 14.580, 38.880], ["M9", 14.580, 44.213],
+  ["M9", 20.580, 33.547], ["M9", 20.580, 38.880], ["M9", 20.580, 44.213], ["M9", 62.580, 33.547],
+  ["M9", 62.580, 38.880], ["M9", 62.580, 44.213], ["M9", 68.580, 33.547], ["M9", 68.580, 38.880],
+  ["M9", 68.580, 44.213], ["M9", 74.580, 33.547], ["M9", 74.580, 38.880], ["M9", 74.580, 44.213],
+  ["M9", 116.580, 33.547], ["M9", 116.580, 38.880], ["M9", 116.580, 44.213], ["M9", 122.580, 33.547],
+  ["M9", 122.580, 38.880], ["M9", 122.580, 44.213], ["M9", 128.580, 33.547], ["M9", 128.580, 38.880],
+  ["M9", 128.580, 44.213], ["M9", 170.580, 33.547], ["M9", 170.580, 38.880], ["M9", 170.580, 44.213],
+  ["M9", 176.580, 33.547], ["M9", 176.580, 38.880], ["M9", 176.580, 44.213], ["M9", 182.580, 33.547],
+  ["M9", 182.580, 38.880], ["M9", 182.580, 44.213], ["M9", 224.580, 33.547], ["M9", 224.580, 38.880],
+  ["M9", 224.580, 44.213], ["M9", 230.580, 33.547], ["M9", 230.580, 38.880], ["M9", 230.580, 44.213],
+  ["M9", 236.580, 33.547], ["M9", 236.580, 38.880], ["M9", 236.580, 44.213], ["M9", 278.580, 33.547],
+  ["M9", 278.580, 38.880], ["M9", 278.580, 44.213], ["M9", 284.580, 33.547], ["M9", 284.580, 38.880],
+  ["M9", 284.580, 44.213], ["M9", 290.580, 33.547], ["M9", 290.580, 38.880], ["M9", 290.580, 44.213],
+  ["M9", 38.580, 60.547], ["M9", 38.580, 65.880], ["M9", 38.580, 71.213], ["M9", 44.580, 60.547],
+  ["M9", 44.580, 65.880], ["M9", 44.580, 71.213], ["M9", 50.580, 60.547], ["M9", 50.580, 65.880],
+  ["M9", 50.580, 71.213], ["M9", 92.580, 60.547], ["M9", 92.580, 65.880], ["M9", 92.580, 71.213],
+  ["M9", 98.580, 60.547], ["M9", 98.580, 65.880], ["M9", 98.580, 71.213], ["M9", 104.580, 60.547],
+  ["M9", 104.580, 65.880], ["M9", 104.580, 71.213], ["M9", 146.580, 60.547], ["M9", 146.580, 65.880],
+  ["M9", 146.580, 71.213], ["M9", 152.580, 60.547], ["M9", 152.580, 65.880], ["M9", 152.580, 71.213],
+  ["M9", 158.580, 60.547], ["M9", 158.580, 65.880], ["M9", 158.580, 71.213], ["M9", 200.580, 60.547],
+  ["M9", 200.580, 65.880], ["M9", 200.580, 71.213], ["M9", 206.580, 60.547], ["M9", 206.580, 65.880],
+  ["M9", 206.580, 71.213], ["M9", 212.580, 60.547], ["M9", 212.580, 65.880], ["M9", 212.580, 71.213],
+  ["M9", 254.580, 60.547], ["M9", 254.580, 65.880], ["M9", 254.580, 71.213], ["M9", 260.580, 60.547],
+  ["M9", 260.580, 65.880], ["M9", 260.580, 71.213], ["M9", 266.580, 60.547], ["M9", 266.580, 65.880],
+  ["M9", 266.580, 71.213], ["M9", 308.580, 60.547], ["M9", 308.580, 65.880], ["M9", 308.580, 71.213],
+  ["M9", 314.580, 60.547], ["M9", 314.580, 65.880], ["M9", 314.580, 71.213], ["M9", 320.580, 60.547],
+  ["M9", 320.580, 65.880], ["M9", 320.580, 71.213], ["M9", 8.580, 87.547], ["M9", 8.580, 92.880],
+  ["M9", 8.580, 98.213], ["M9", 14.580, 87.547], ["M9", 14.580, 92.880], ["M9", 14.580, 98.213],
+  ["M9", 20.580, 87.547], ["M9", 20.580, 92.880], ["M9", 20.580, 98.213], ["M9", 62.580, 87.547],
+  ["M9", 62.580, 92.880], ["M9", 62.580, 98.213], ["M9", 68.580, 87.547], ["M9", 68.580, 92.880],
+  ["M9", 68.580, 98.213], ["M9", 74.580, 87.547], ["M9", 74.580, 92.880], ["M9", 74.580, 98.213],
+  ["M9", 116.580, 87.547], ["M9", 116.580, 92.880], ["M9", 116.580, 98.213], ["M9", 122.580, 87.547],
+  ["M9", 122.580, 92.880], ["M9", 122.580, 98.213], ["M9", 128.580, 87.547], ["M9", 128.580, 92.880],
+  ["M9", 128.580, 98.213], ["M9", 170.580, 87.547], ["M9", 170.580, 92.880], ["M9", 170.580, 98.213],
+  ["M9", 176.580, 87.547], ["M9", 176.580, 92.880], ["M9", 176.580, 98.213], ["M9", 182.580, 87.547],
+  ["M9", 182.580, 92.880], ["M9", 182.580, 98.213], ["M9", 224.580, 87.547], ["M9", 224.580, 92.880],
+  ["M9", 224.580, 98.213], ["M9", 230.580, 87.547], ["M9", 230.580, 92.880], ["M9", 230.580, 98.213],
+  ["M9", 236.580, 87.547], ["M9", 236.580, 92.880], ["M9", 236.580, 98.213], ["M9", 278.580, 87.547],
+  ["M9", 278.580, 92.880], ["M9", 278.580, 98.213], ["M9", 284.580, 87.547], ["M9", 284.580, 92.880],
+  ["M9", 284.580, 98.213], ["M9", 290.580, 87.547], ["M9", 290.580, 92.880], ["M9", 290.580, 98.213],
+  ["M9", 38.580, 114.547], ["M9", 38.580, 119.880], ["M9", 38.580, 125.213], ["M9", 44.580, 114.547],
+  ["M9", 44.580, 119.880], ["M9", 44.580, 125.213], ["M9", 50.580, 114.547], ["M9", 50.580, 119.880],
+  ["M9", 50.580, 125.213], ["M9", 92.580, 114.547], ["M9", 92.580, 119.880], ["M9", 92.580, 125.213],
+  ["M9", 98.580, 114.547], ["M9", 98.580, 119.880], ["M9", 98.580, 125.213], ["M9", 104.580, 114.547],
+  ["M9", 104.580, 119.880], ["M9", 104.580, 125.213], ["M9", 146.580, 114.547], ["M9", 146.580, 119.880],
+  ["M9", 146.580, 125.213], ["M9", 152.580, 114.547], ["M9", 152.580, 119.880], ["M9", 152.580, 125.213],
+  ["M9", 158.580, 114.547], ["M9", 158.580, 119.880], ["M9", 158.580, 125.213], ["M9", 200.580, 114.547],
+  ["M9", 200.580, 119.880], ["M9", 200.580, 125.213], ["M9", 206.580, 114.547], ["M9", 206.580, 119.880],
+  ["M9", 206.580, 125.213], ["M9", 212.580, 114.547], ["M9", 212.580, 119.880], ["M9", 212.580, 125.213],
+  ["M9", 254.580, 114.547], ["M9", 254.580, 119.880], ["M9", 254.580, 125.213], ["M9", 260.580, 114.547],
+  ["M9", 260.580, 119.880], ["M9", 260.580, 125.213], ["M9", 266.580, 114.547], ["M9", 266.580, 119.880],
+  ["M9", 266.580, 125.213], ["M9", 308.580, 114.547], ["M9", 308.580, 119.880], ["M9", 308.580, 125.213],
+  ["M9", 314.580, 114.547], ["M9", 314.580, 119.880], ["M9", 314.580, 125.213], ["M9", 320.580, 114.547],
+  ["M9", 320.580, 119.880], ["M9", 320.580, 125.213], ["M9", 8.580, 141.547], ["M9", 8.580, 146.880],
+  ["M9", 8.580, 152.213], ["M9", 14.580, 141.547], ["M9", 14.580, 146.880], ["M9", 14.580, 152.213],
+  ["M9", 20.580, 141.547], ["M9", 20.580, 146.880], ["M9", 20.580, 152.213], ["M9", 62.580, 141.547],
+  ["M9", 62.580, 146.880], ["M9", 62.580, 152.213], ["M9", 68.580, 141.547], ["M9", 68.580, 146.880],
+  ["M9", 68.580, 152.213], ["M9", 74.580, 141.547], ["M9", 74.580, 146.880], ["M9", 74.580, 152.213],
+  ["M9", 116.580, 141.547], ["M9", 116.580, 146.880], ["M9", 116.580, 152.213], ["M9", 122.580, 141.547],
+  ["M9", 122.580, 146.880], ["M9", 122.580, 152.213], ["M9", 128.580, 141.547], ["M9", 128.580, 146.880],
+  ["M9", 128.580, 152.213], ["M9", 170.580, 141.547], ["M9", 170.580, 146.880], ["M9", 170.580, 152.213],
+  ["M9", 176.580, 141.547], ["M9", 176.580, 146.880], ["M9", 176.580, 152.213], ["M9", 182.580, 141.547],
+  ["M9", 182.580, 146.880], ["M9", 182.580, 152.213], ["M9", 224.580, 141.547], ["M9", 224.580, 146.880],
+  ["M9", 224.580, 152.213], ["M9", 230.580, 141.547], ["M9", 230.580, 146.880], ["M9", 230.580, 152.213],
+  ["M9", 236.580, 141.547], ["M9", 236.580, 146.880], ["M9", 236.580, 152.213], ["M9", 278.580, 141.547],
+  ["M9", 278.580, 146.880], ["M9", 278.580, 152.213], ["M9", 284.580, 141.547], ["M9", 284.580, 146.880],
+  ["M9", 284.580, 152.213], ["M9", 290.580, 141.547], ["M9", 290.580, 146.880], ["M9", 290.580, 152.213],
+  ["M9", 38.580, 168.547], ["M9", 38.580, 173.880], ["M9", 38.580, 179.213], ["M9", 44.580, 168.547],
+  ["M9", 44.580, 173.880], ["M9", 44.580, 179.213], ["M9", 50.580, 168.547], ["M9", 50.580, 173.880],
+  ["M9", 50.580, 179.213], ["M9", 92.580, 168.547], ["M9", 92.580, 173.880], ["M9", 92.580, 179.213],
+  ["M9", 98.580, 168.547], ["M9", 98.580, 173.880], ["M9", 98.580, 179.213], ["M9", 104.580, 168.547],
+  ["M9", 104.580, 173.880], ["M9", 104.580, 179.213], ["M9", 146.580, 168.547], ["M9", 146.580, 173.880],
+  ["M9", 146.580, 179.213], ["M9", 152.580, 168.547], ["M9", 152.580, 173.880], ["M9", 152.580, 179.213],
+  ["M9", 158.580, 168.547], ["M9", 158.580, 173.880], ["M9", 158.580, 179.213], ["M9", 200.580, 168.547],
+  ["M9", 200.580, 173.880], ["M9", 200.580, 179.213], ["M9", 206.580, 168.547], ["M9", 206.580, 173.880],
+  ["M9", 206.580, 179.213], ["M9", 212.580, 168.547], ["M9", 212.580, 173.880], ["M9", 212.580, 179.213],
+  ["M9", 254.580, 168.547], ["M9", 254.580, 173.880], ["M9", 254.580, 179.213], ["M9", 260.580, 168.547],
+  ["M9", 260.580, 173.880], ["M9", 260.580, 179.213], ["M9", 266.580, 168.547], ["M9", 266.580, 173.880],
+  ["M9", 266.580, 179.213], ["M9", 308.580, 168.547], ["M9", 308.580, 173.880], ["M9", 308.580, 179.213],
+  ["M9", 314.580, 168.547], ["M9", 314.580, 173.880], ["M9", 314.580, 179.213], ["M9", 320.580, 168.547],
+  ["M9", 320.580, 173.880], ["M9", 320.580, 179.213], ["M9", 8.580, 195.547], ["M9", 8.580, 200.880],
+  ["M9", 8.580, 206.213], ["M9", 14.580, 195.547], ["M9", 14.580, 200.880], ["M9", 14.580, 206.213],
+  ["M9", 20.580, 195.547], ["M9", 20.580, 200.880], ["M9", 20.580, 206.213], ["M9", 62.580, 195.547],
+  ["M9", 62.580, 200.880], ["M9", 62.580, 206.213], ["M9", 68.580, 195.547], ["M9", 68.580, 200.880],
+  ["M9", 68.580, 206.213], ["M9", 74.580, 195.547], ["M9", 74.580, 200.880], ["M9", 74.580, 206.213],
+  ["M9", 116.580, 195.547], ["M9", 116.580, 200.880], ["M9", 116.580, 206.213], ["M9", 122.580, 195.547],
+  ["M9", 122.580, 200.880], ["M9", 122.580, 206.213], ["M9", 128.580, 195.547], ["M9", 128.580, 200.880],
+  ["M9", 128.580, 206.213], ["M9", 170.580, 195.547], ["M9", 170.580, 200.880], ["M9", 170.580, 206.213],
+  ["M9", 176.580, 195.547], ["M9", 176.580, 200.880], ["M9", 176.580, 206.213], ["M9", 182.580, 195.547],
+  ["M9", 182.580, 200.880], ["M9", 182.580, 206.213], ["M9", 224.580, 195.547], ["M9", 224.580, 200.880],
+  ["M9", 224.580, 206.213], ["M9", 230.580, 195.547], ["M9", 230.580, 200.880], ["M9", 230.580, 206.213],
+  ["M9", 236.580, 195.547], ["M9", 236.580, 200.880], ["M9", 236.580, 206.213], ["M9", 278.580, 195.547],
+  ["M9", 278.580, 200.880], ["M9", 278.580, 206.213], ["M9", 284.580, 195.547], ["M9", 284.580, 200.880],
+  ["M9", 284.580, 206.213], ["M9", 290.580, 195.547], ["M9", 290.580, 200.880], ["M9", 290.580, 206.213],
+  ["M9", 38.580, 222.547], ["M9", 38.580, 227.880], ["M9", 38.580, 233.213], ["M9", 44.580, 222.547],
+  ["M9", 44.580, 227.880], ["M9", 44.580, 233.213], ["M9", 50.580, 222.547], ["M9", 50.580, 227.880],
+  ["M9", 50.580, 233.213], ["M9", 92.580, 222.547], ["M9", 92.580, 227.880], ["M9", 92.580, 233.213],
+  ["M9", 98.580, 222.547], ["M9", 98.580, 227.880], ["M9", 98.580, 233.213], ["M9", 104.580, 222.547],
+  ["M9", 104.580, 227.880], ["M9", 104.580, 233.213], ["M9", 146.580, 222.547], ["M9", 146.580, 227.880],
+  ["M9", 146.580, 233.213], ["M9", 152.580, 222.547], ["M9", 152.580, 227.880], ["M9", 152.580, 233.213],
+  ["M9", 158.580, 222.547], ["M9", 158.580, 227.880], ["M9", 158.580, 233.213], ["M9", 200.580, 222.547],
+  ["M9", 200.580, 227.880], ["M9", 200.580, 233.213], ["M9", 206.580, 222.547], ["M9", 206.580, 227.880],
+  ["M9", 206.580, 233.213], ["M9", 212.580, 222.547], ["M9", 212.580, 227.880], ["M9", 212.580, 233.213],
+  ["M9", 254.580, 222.547], ["M9", 254.580, 227.880], ["M9", 254.580, 233.213], ["M9", 260.580, 222.547],
+  ["M9", 260.580, 227.880], ["M9", 260.580, 233.213], ["M9", 266.580, 222.547], ["M9", 266.580, 227.880],
+  ["M9", 266.580, 233.213], ["M9", 308.580, 222.547], ["M9", 308.580, 227.880], ["M9", 308.580, 233.213],
+  ["M9", 314.580, 222.547], ["M9", 314.580, 227.880], ["M9", 314.580, 233.213], ["M9", 320.580, 222.547],
+  ["M9", 320.580, 227.880], ["M9", 320.580, 233.213]
 ]

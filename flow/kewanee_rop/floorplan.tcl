@@ -34,7 +34,9 @@ set slice_height [um [$slice_master getHeight]]
 
 set south_y [snap $south_height $slice_grid_y]
 set north_y [snap [expr {$south_y + $slice_height + $pair_gap}] $slice_grid_y]
+set height  [expr {$north_y + $slice_height + $edge_margin}]
 
+set spine_width [expr {max($spine_min, $die_aspect * $height - 2 * ($slice_width + $edge_margin))}]
 set west_x  [snap_up $edge_margin $slice_grid_x]
 set east_x  [snap_up [expr {$west_x + $slice_width + $spine_width}] $slice_grid_x]
 

@@ -6,13 +6,12 @@
 # Floorplan (um)
 # ----------------------------------------------------------------------------
 
-# The spine strip is 38 um wide. At 30 um (top runs 12 and 13) about 1,590
-# nets crossed its south end on about 1,460 vertical tracks, and no placement
-# of the capture registers or of the rasterizer intake's outstanding map
-# routed: the best left 50 overflowed tiles after 30 iterations. At 38 um the
-# same placement rules route with no overflow (top run 14), and the die stays
-# within its 70,000 um2 goal (69,176 um2).
-set spine_width   38.0
+# The spine takes whatever width brings the die to its aspect ratio, and
+# never less than the minimum. With the two-row slices (108 um tall) this
+# gives a 75.2 um spine and a 78,925 um2 die, over the 70,000 um2 goal; the
+# 98 um slices of the goal's outline did not route (slice runs 21 and 22).
+set die_aspect    1.38
+set spine_min     20.0
 set south_height  12.0
 set pair_gap       6.0
 set edge_margin    3.0
@@ -27,7 +26,7 @@ set slice_grid_y   2.16
 # The rasterizer and shader pins stay within the spine strip, so that no
 # south net runs under a slice. A 20 um spine with these pins over 80 um
 # overflowed the global router by 13,446 (top run 2).
-set south_pin_span   29.0
+set south_pin_span   72.0
 set north_pin_span   20.0
 set corner_pin_step   0.30
 set corner_pin_start  2.0
@@ -41,12 +40,7 @@ set tap_distance     25.0
 # ----------------------------------------------------------------------------
 
 set fanout_reach      10.0
-# The capture registers spread along the south strip, under the slices, so
-# that their nets climb on M7 over the slices instead of all through the
-# spine. Held within 5 um of the 29 um pin span, they left a five-pass
-# probe of the placement at 8,808 overflowed tiles, and at 40 um at 1,901
-# (top run 12).
-set capture_margin    40.0
+set capture_margin     5.0
 set guide_density      0.45
 set guide_min_depth    4.32
 
@@ -81,9 +75,9 @@ set bump_points      3
 # Placement
 # ----------------------------------------------------------------------------
 
-# The strips' rows are about 37% filled. At 0.55 the quick placement of the
-# scan stage diverged around the small guide regions.
-set place_density    0.40
+# The strips fill only about a third of their rows. At 0.55 the quick
+# placement of the scan stage diverged around the small guide regions.
+set place_density    0.35
 set reweight_overflow {79 64 49 29}
 set legalize_displacement {1500 300}
 set setup_margin     0.0

@@ -33,15 +33,16 @@ foreach inst [$block getInsts] {
 }
 odb::dbDoubleProperty_create $block synth_cell_area_um2 $cell_area
 
-# The height is a whole number of row pairs, so that mirrored copies keep
-# the row pattern, and the width lies on the common grid of sites and M5
-# tracks. The row pair count is also 2 modulo 4, which puts the slice
-# height 24 nm off the 48 nm M4 pitch, so that the pins of the MX and R180
-# copies land on the top's M4 tracks as the master's do.
+# The height leaves a routing gap between the two macros of a column, and is
+# a whole number of row pairs so that mirrored copies keep the row pattern.
+# The width lies on the common grid of sites and M5 tracks.
+set tallest 0.0
+foreach inst $macros {
+  set tallest [expr {max($tallest, [[$inst getMaster] getHeight] / double($dbu))}]
+}
 set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set row_pairs   [expr {int(ceil(sqrt($core_area / $core_aspect) / 0.54))}]
-set row_pairs   [expr {$row_pairs + (6 - $row_pairs % 4) % 4}]
-set core_height [expr {$row_pairs * 0.54}]
+set core_height [expr {max(sqrt($core_area / $core_aspect), 2 * $tallest + $macro_gap)}]
+set core_height [expr {ceil($core_height / 0.54) * 0.54}]
 set core_width  [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
 
 set die_width   [expr {$core_width  + 2 * $core_margin_x}]
@@ -60,57 +61,55 @@ source $platform_dir/openRoad/make_tracks.tcl
 load_wire_model $signal_layers
 
 # ----------------------------------------------------------------------------
-# Macro pairs
+# Macro columns
 # ----------------------------------------------------------------------------
 
 # First match wins, so a pattern that takes any instance of its master only
-# sees what the pairs before it have left.
-set pair_members {}
+# sees what the columns before it have left.
+set column_members {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
   set placed 0
-  foreach {pair master pattern} $macro_pairs {
+  foreach {column master pattern} $macro_columns {
     if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]] \
-        && [llength [dict get [dict merge [list $pair {}] $pair_members] $pair]] < 2} {
-      dict lappend pair_members $pair $inst
+        && [llength [dict get [dict merge [list $column {}] $column_members] $column]] < 2} {
+      dict lappend column_members $column $inst
       set placed 1
       break
     }
   }
   if {!$placed} {
-    error "floorplan: macro [$inst getName] fits no pair"
+    error "floorplan: macro [$inst getName] fits no column"
   }
 }
 
-# The first of each pair by name stands west as MY, the second east as R0,
-# so both face the channel between them. Every macro is flush with the north
-# core edge, and its y lies on the M4 pitch of 48 nm so that its pins stay
-# on track.
-set pair_x $core_margin_x
-foreach {pair master pattern} $macro_pairs {
-  set members [expr {[dict exists $pair_members $pair] ? [dict get $pair_members $pair] : {}}]
+# The first of each column by name goes south, the second north. Macro y lies
+# on the M4 pitch of 48 nm so that the macro pins stay on track.
+set x [expr {$core_margin_x}]
+foreach {column master pattern} $macro_columns {
+  set members [expr {[dict exists $column_members $column] ? [dict get $column_members $column] : {}}]
   if {[llength $members] != 2} {
-    error "floorplan: pair $pair holds [llength $members] macros, not 2"
+    error "floorplan: column $column holds [llength $members] macros, not 2"
+  }
+
+  foreach inst $members side {south north} {
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    if {$side eq "south"} {
+      set y [expr {ceil($core_margin_y / 0.048) * 0.048}]
+    } else {
+      set y [expr {floor(($core_ury - $height) / 0.048) * 0.048}]
+    }
+    $inst setOrient $macro_orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
   }
 
   set width [expr {[[[lindex $members 0] getMaster] getWidth] / double($dbu)}]
-  set x $pair_x
-  foreach inst $members orient {MY R0} {
-    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    set y [expr {floor(($core_ury - $height) / 0.048) * 0.048}]
-    $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus FIRM
-    set x [expr {$x + $width + $macro_channel}]
-  }
-  set pair_east [expr {$pair_x + 2 * $width + $macro_channel}]
-  set pair_x [expr {$pair_x + $macro_pair_pitch}]
+  set x [expr {ceil(($x + $width + $macro_channel) / 0.108) * 0.108}]
 }
 
-if {$pair_east > $core_urx} {
-  error "floorplan: macro pairs end at $pair_east um, beyond the core at $core_urx um"
+if {$x > $core_urx} {
+  error "floorplan: macro columns end at $x um, beyond the core at $core_urx um"
 }
-puts [format "floorplan: macro row %.3f um long, %.3f um left at the spine edge" \
-  [expr {$pair_east - $core_margin_x}] [expr {$core_urx - $pair_east}]]
 
 # ----------------------------------------------------------------------------
 # Rows and taps

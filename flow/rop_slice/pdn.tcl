@@ -32,12 +32,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins $grid_top_layer
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# The pin columns of each macro pair lie 8.36 and 21.06 um east of the pair's
-# start, every 32.4 um from the west core edge, so an offset of 1.05 um keeps
-# each strap pair at least 0.79 um from every pin column. In slice run 12 a
-# VDD strap 0.22 um from a register file's pins left two shorts between the
-# macro's obstruction and its rd_data wires through 64 router passes.
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $grid_strap_pitch -offset 1.050
+# The offset keeps every strap at least 0.42 um from the pin column of each
+# register file (east edges at 9.224, 27.584, 46.052 and 64.412 um). In
+# slice run 12 a VDD strap over a store register file ran 0.22 um from its
+# pins, and the router left two shorts between the macro's obstruction and
+# its rd_data wires there through 64 passes.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $grid_strap_pitch -offset 0.744
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

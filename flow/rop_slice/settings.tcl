@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 
 set core_utilization  0.54
-set core_aspect       1.475
+set core_aspect       1.42
 set core_margin_x     0.864
 set core_margin_y     2.160
 
@@ -15,22 +15,25 @@ set core_margin_y     2.160
 # Macros
 # ----------------------------------------------------------------------------
 
-# Pairs from west to east along the north (pair channel) edge, each an MY
-# macro and an R0 macro facing one pin channel. The order list stands
-# nearest the merge logic at the spine edge. Each entry names the pair, the
-# master and a pattern on the instance name; the order list takes what the
-# others leave.
-set macro_pairs {
+# Columns from west to east. Each entry names the column, the master and a
+# pattern on the instance name. The order list takes what the others leave.
+# One row of four facing pairs on the pair-channel edge, which gives a
+# 98 um slice and the 70,000 um2 die, did not route: its detailed route
+# stood at 655 violations after thirteen passes (slice run 21), and four
+# reliefs of its hotspot overflowed the global router (slice run 22).
+set macro_columns {
   store_bank1  fakeregfile_128x64  {g_bank\\?\[1\\?\]}
   store_bank0  fakeregfile_128x64  {g_bank\\?\[0\\?\]}
   park         fakeregfile_64x64   {.}
   order_list   fakeregfile_128x64  {.}
 }
-set macro_channel     12.7
+set macro_orient      MY
+set macro_channel     10.0
 
-# The pair pitch is twelve strap pitches, so every pin column keeps the
-# same clearance from the M5 straps.
-set macro_pair_pitch  32.4
+# Horizontal traffic crosses the columns only in the gap between the two
+# macros of a column, so the gap sets the core height once it exceeds what
+# the aspect ratio gives. Gaps of 26 and 32 um overflowed the global router.
+set macro_gap         36.0
 set macro_halo        2.0
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,42 @@
+Top run 17: the top in the two-row outline with the current flow
+=================================================================
+
+1. Run
+------
+
+After slice run 22 left the one-row slice unrouted, the top's floorplan
+settings went back to those of top run 11 (the spine takes the width that
+gives a 1.38:1 die, at least 20 um; capture registers within 5 um of the pin
+span; placement density 0.35), with the rasterizer and shader pins over
+72 um instead of 80 um so that they stay within the spine. Everything else
+is as at commit 5458e72 (one tap master at both levels, resistance-aware
+routes, 60 congestion iterations). The run was made by make on 2026-12-27
+from 15:43, on the clock-tree abstract of slice run 22's variant O, from
+synthesis to the route stage (four threads to the clock tree, three in the
+route stage).
+
+2. Results
+----------
+
+=============================  =============================================
+Stage                          Figures
+=============================  =============================================
+Floorplan                      die 329.184 x 239.760 um (1.37:1, 78,925 um2),
+                               spine 75.168 um, pair channel 6.504 um
+Placement                      setup +4.92 ps, hold +3.77 ps; strip rows
+                               13.3% filled; probe (60 iterations) no
+                               overflow, 321,823 um, 9.64% of M2 to M7
+Clock tree                     setup +7.68 ps, hold +8.87 ps
+Route stage, first route       no overflow, 336,886 um, 10.05% of M2 to M7,
+                               2 min 13 s
+End of global routing          setup +15.66 ps, hold +9.69 ps (7 buffers
+                               and 12 resizes for slew, 2 hold buffers)
+=============================  =============================================
+
+The floorplan check passes every item but the die area (78,925 um2
+against the 70,000 um2 goal). The frozen outline's top had read -52.69 ps
+at the end of global routing after 60 iterations (top run 15 F), and its
+first route had needed them.
+
+The figures rest on the slice's clock-tree abstract, not on routed views,
+so they judge the floorplan and the stages, not the block's sign-off.

@@ -8,39 +8,33 @@ order, and on a flush box-resolves the tile to the color cache at 128 bits
 per cycle. The top `kewanee_rop` holds a soft spine and four mirrored copies
 of the hardened partition `rop_slice`, each with eight register-file macros.
 
-<img src="doc/img/kewanee_rop_place.png" width="450" alt="Placed kewanee_rop, top run 14">
+<img src="doc/img/kewanee_rop_place.png" width="450" alt="Placed kewanee_rop, top run 17">
 
-The placed top of the frozen outline (top run 14, `make picture-place-top`):
-the four slices as abstracts beside a 38 um spine, the south strip along the
-bottom edge.
+The placed top (top run 17, `make picture-place-top`): the four slices as
+abstracts beside a 75.2 um spine, the south strip along the bottom edge.
 
 ## Status
 
-**Not signed off, not released.** The Makefile builds the frozen outline of
-the specification (floorplan section): a slice of 136.5 x 98.3 um with its
-register files in one row of four facing pairs, in a die of 317.1 x 218.2 um
-(69,176 um2, goal at most 70,000 um2, 1.45:1) with a 38 um spine.
+**Not signed off, not released.** The Makefile builds the two-row outline
+of the specification (floorplan section): a slice of 124.0 x 108.0 um
+(13,390 um2) with its register files in four columns of two, in a die of
+329.2 x 239.8 um (78,925 um2, 1.37:1) with a 75.2 um spine. The die is over
+its goal of at most 70,000 um2, which stays open in `signoff/pending`: the
+slice of the outline that meets it (one row of four facing register-file
+pairs, 98.3 um tall) did not route (slice runs 21 and 22).
 
-- Slice: with resistance-aware global routes its global-route stage ends
-  with no overflow at setup -24.72 ps, hold +7.44 ps (slice run 21; -196.10
-  ps without, slice run 17). Its detailed route converges slowly, with
-  its violations gathered below one register-file pair (678 after twelve
-  passes and about 3 h 25 min); no routed slice of this outline exists yet.
-- Top: placed and taken through its clock tree on the slice's clock-tree
-  abstract (top run 14). With resistance-aware routes its route stage's
-  global routing ends with no overflow at setup -52.7 ps, hold +6.3 ps
-  (top run 15, -1,795 ps with the earlier reroute). The top has not been
-  detailed-routed in this outline.
-- `make signoff` has not run in one piece; its chain is longer than a
-  session in this outline (slice global route 74 min, and its detailed
-  route over 3 h 25 min without converging, in slice run 21).
+- Slice: rebuilt with the current flow, its global-route stage ends with no
+  overflow at setup -2.57 ps, hold +5.36 ps (slice run 22, variant O, read
+  partly on stale routes); its detailed route is the next step.
+- Top: placed and taken through its clock tree on that slice's clock-tree
+  abstract (top run 17, setup +7.68 ps, hold +8.87 ps, no overflow in the
+  placement's probe).
+- `make signoff` has not run in one piece.
 
-The last signed pair is in the first outline (die 329.2 x 239.8 um, 78,928
-um2, over the die goal): slice run 15 passed a whole `signoff` run (SIGNOFF
-PASS) and top run 11 ended SIGNOFF OPEN on the n-well item of `lvs` only,
-which passed on a copy with one tap master at both levels, as the flow now
-builds. Open items with their figures and what was tried stand in
-`signoff/pending`.
+The last signed pair is slice run 15 (SIGNOFF PASS) and top run 11 (SIGNOFF
+OPEN on the n-well item of `lvs` only, which passed on a copy with one tap
+master at both levels, as the flow now builds), in the same outline. Open
+items with their figures and what was tried stand in `signoff/pending`.
 
 ## Targets
 
@@ -61,7 +55,7 @@ Timing through the register files rests on their typical-only model.
 | Gate-level simulation, slice | every run passes | 24 of 24 | sign-off, slice run 13 |
 | Slice cells | about 24,000 (estimate) | 39,309 routed, `PARK_DEPTH` = 32 | slice run 15 |
 | Spine cells | about 15,000 (estimate) | 15,983 placed | top run 5 |
-| Slice setup, hold | not negative | +12.0 ps, +3.57 ps (sign-off); frozen outline -24.72, +7.44 ps at global route | slice runs 15, 21 |
+| Slice setup, hold | not negative | +12.0 ps, +3.57 ps (sign-off); -2.57, +5.36 ps at global route | slice runs 15, 22 O |
 | Top setup, hold | not negative | +14.04, +4.31 ps | top run 11 |
 | Flat timing, both levels | not negative | +12.04 ps setup (SS), +4.31 ps hold (FF) | `make checks`, top run 11 |
 | Slice budgets, four contexts | within budget | all 1,156 ports | `make checks`, top run 11 |
@@ -69,10 +63,10 @@ Timing through the register files rests on their typical-only model.
 | SLVT share | at most 32% | 7.5% slice, 6.7% block | `make checks`, top run 11 |
 | Scan chains, shift | at most 500 flops; every chain shifts | 412 / 489; 12 + 56 chains pass | `make scan-shift`, slice run 15, top run 11 |
 | Starting utilization | 54% | 53.91% | slice run 15 |
-| Channel between slices | at most 10 um | 5.40 um (frozen), 6.50 um (first) | top runs 14, 11 |
-| Die aspect | about 1.4:1 | 1.45:1 (frozen), 1.37:1 (first) | top runs 14, 11 |
-| Die area | at most 70,000 um2 (goal) | 69,176 um2 placed (frozen); 78,928 um2 signed (first) | top runs 14, 11 |
-| Slice outline area | at most 14,000 um2 (goal) | 13,416 um2 (frozen), 13,435 um2 (first) | slice runs 16, 15 |
+| Channel between slices | at most 10 um | 6.50 um | top runs 17, 11 |
+| Die aspect | about 1.4:1 | 1.37:1 | top runs 17, 11 |
+| Die area | at most 70,000 um2 (goal) | 78,925 um2 (open); 69,176 um2 with one-row slices, which did not route | top runs 17, 14 |
+| Slice outline area | at most 14,000 um2 (goal) | 13,390 um2 | slice run 22 O |
 | Top wires in slice outlines, M1 to M5 | none | 0 | `scripts/check_slice_margins.py`, top run 11 |
 | Write latency | at most 10 cycles | 6 cycles | `make check-latency` |
 | Static IR drop | 0.5% slice, 2.5% top | 0.42%, 2.13% | sign-off, slice run 15, top run 11 |
@@ -85,7 +79,8 @@ of its range (`PARK_DEPTH` = 32); no function was cut or padded to move it.
 
 ## Open
 
-- The frozen outline is signed off at neither level (above).
+- Neither level is signed off in the committed flow (above), and the die
+  area goal is missed (78,925 um2 against 70,000 um2).
 - `runs/signoff.csv` holds slice run 13's and top run 9's figures; no run
   with `--record` has been made since.
 - Four mutants survive, each invisible at the ports (`make mutants`).

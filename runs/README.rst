@@ -50,6 +50,8 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 22Q  7ea4515     grt       --        --        --        825       --     --
 22R  7ea4515     grt       --        --        --        75        --     --
 22O  7ea4515     grt       -2.57     -2.57     5.36      0         --     --
+22O  7ea4515     route     -44.97    -11,757   6.19      0         2      --
+22O  7ea4515     eco       +11.08    0         6.74      0         2      7,545
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 6 were made on 2026-12-24, and later runs on 2026-12-25. From

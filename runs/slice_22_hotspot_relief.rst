@@ -167,3 +167,18 @@ End of global-route stage      setup -2.57 ps, hold +5.36 ps,
 Its global-route stage took 30 minutes (run 21 B: 74). The stage's
 estimates after the reroutes printed EST-0026 as in runs 17 and 21, so its
 last figures are partly on stale routes.
+
+The detailed route (twelve threads, jemalloc, 66 minutes, peak 14.6 GB)
+went 25,585 / 7,129 / 6,753 / 474 / 50 / 23 / 21 / 21 and then stayed at 2
+from pass 8 to the end of its 64 passes: one M4 short between
+``u_store.g_bank[0].g_half[1].u_store.rd_data[30]`` and the register
+file's own VSS rail at its pin edge (reported once against the net and
+once against the macro), the pin-edge short of slice runs 14 and 15, which
+those runs had cleared only at pass 42. On the extracted route the slice
+read -44.97 ps setup and +6.19 ps hold, 42 ps worse than the global-route
+stage's last (stale) figure; the repair stage's two rounds of threshold
+swaps (1,956 cells to SLVT) brought it to +11.08 ps and +6.74 ps with no
+slew miss and every stored wire equal to the routed database's, and the
+final stage read the same (39,379 cells, 7.6% SLVT, 60% utilization).
+The router's short remains in that database, so it was not taken to
+sign-off.

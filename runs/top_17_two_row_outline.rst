@@ -31,7 +31,12 @@ Route stage, first route       no overflow, 336,886 um, 10.05% of M2 to M7,
                                2 min 13 s
 End of global routing          setup +15.66 ps, hold +9.69 ps (7 buffers
                                and 12 resizes for slew, 2 hold buffers)
+Detailed route                 0 violations after five passes
 =============================  =============================================
+
+The detailed route, at three threads beside the slice runs, went 4,391 /
+523 / 290 / 11 / 0 in 1 h 48 min (peak 15.0 GB, 303,866 um of wire; top
+run 11: 5,806 / 881 / 716 / 7 / 0 in 77 min at four threads).
 
 The floorplan check passes every item but the die area (78,925 um2
 against the 70,000 um2 goal). The frozen outline's top had read -52.69 ps

@@ -180,5 +180,11 @@ stage's last (stale) figure; the repair stage's two rounds of threshold
 swaps (1,956 cells to SLVT) brought it to +11.08 ps and +6.74 ps with no
 slew miss and every stored wire equal to the routed database's, and the
 final stage read the same (39,379 cells, 7.6% SLVT, 60% utilization).
-The router's short remains in that database, so it was not taken to
-sign-off.
+A whole ``signoff run`` (signoff 1.6d, four jobs, 2026-12-27 from 17:55,
+without ``--record``) on this database ended SIGNOFF FAIL with 26 checks
+passed. ``routing`` and ``lvs`` failed on the one short, and ``slack`` on
+the pending row rop_slice:slack:setup/func/SS, under which nothing failed
+any more ("remove the row"; it was removed). The sign-off figures: setup
++11.08 ps (func, SS), hold +6.74 ps (func, FF), static IR drop 0.42%,
+power 67.5 mW; gate-level simulation, DRC, equivalence, coverage and
+mutants passed.

@@ -139,6 +139,7 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 17   5458e72     place     +4.92     0         3.77      0         --     --
 17   5458e72     grt       +15.66    0         9.69      0         --     --
 17   5458e72     route     --        --        --        --        0      --
+17   5458e72     eco       +26.98    0         3.90      0         0      --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 3 were made on 2026-12-24, runs 4 to 6 on 2026-12-25. Hold is

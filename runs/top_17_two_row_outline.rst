@@ -38,6 +38,17 @@ The detailed route, at three threads beside the slice runs, went 4,391 /
 523 / 290 / 11 / 0 in 1 h 48 min (peak 15.0 GB, 303,866 um of wire; top
 run 11: 5,806 / 881 / 716 / 7 / 0 in 77 min at four threads).
 
+The repair and final stages then ran by make on the routed database
+(18:13 to 18:30), on the routed views of slice run 22 O (one short left in
+that slice, section 5 of its record) instead of the clock-tree abstract:
+the extracted route read -0.26 ps setup and +3.90 ps hold, one round of
+threshold swaps (12 cells, and 8 slew drivers) brought setup to +26.98 ps
+without a reroute, and the three hold rounds left hold at +3.90 ps (top
+run 11: +14.04 ps and +4.31 ps). The clock-tree abstract had given the
+slice tree as 190.7 to 251.5 ps at the slow corner and the routed views
+give 161.0 to 219.8 ps, so the top's registers were balanced about 30 ps
+late against the routed slices.
+
 The floorplan check passes every item but the die area (78,925 um2
 against the 70,000 um2 goal). The frozen outline's top had read -52.69 ps
 at the end of global routing after 60 iterations (top run 15 F), and its

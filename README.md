@@ -23,12 +23,14 @@ its goal of at most 70,000 um2, which stays open in `signoff/pending`: the
 slice of the outline that meets it (one row of four facing register-file
 pairs, 98.3 um tall) did not route (slice runs 21 and 22).
 
-- Slice: rebuilt with the current flow, its global-route stage ends with no
-  overflow at setup -2.57 ps, hold +5.36 ps (slice run 22, variant O, read
-  partly on stale routes); its detailed route is the next step.
-- Top: placed and taken through its clock tree on that slice's clock-tree
-  abstract (top run 17, setup +7.68 ps, hold +8.87 ps, no overflow in the
-  placement's probe).
+- Slice: rebuilt with the current flow and routed (slice run 22, variant
+  O). One short is left at a register-file pin (the pin-edge short of
+  slice runs 14 and 15). A whole `signoff` run failed on it (`routing`,
+  `lvs`) and on a pending row that no longer applied, since removed;
+  everything else passed (setup +11.08 ps, hold +6.74 ps, IR drop 0.42%).
+- Top: placed, given its tree and routed (0 violations) on that slice's
+  clock-tree abstract, and repaired on its routed views: setup +26.98 ps,
+  hold +3.90 ps (top run 17). Not signed off.
 - `make signoff` has not run in one piece.
 
 The last signed pair is slice run 15 (SIGNOFF PASS) and top run 11 (SIGNOFF
@@ -55,7 +57,7 @@ Timing through the register files rests on their typical-only model.
 | Gate-level simulation, slice | every run passes | 24 of 24 | sign-off, slice run 13 |
 | Slice cells | about 24,000 (estimate) | 39,309 routed, `PARK_DEPTH` = 32 | slice run 15 |
 | Spine cells | about 15,000 (estimate) | 15,983 placed | top run 5 |
-| Slice setup, hold | not negative | +12.0 ps, +3.57 ps (sign-off); -2.57, +5.36 ps at global route | slice runs 15, 22 O |
+| Slice setup, hold | not negative | +11.08 ps, +6.74 ps (sign-off, which failed on one short) | slice run 22 O |
 | Top setup, hold | not negative | +14.04, +4.31 ps | top run 11 |
 | Flat timing, both levels | not negative | +12.04 ps setup (SS), +4.31 ps hold (FF) | `make checks`, top run 11 |
 | Slice budgets, four contexts | within budget | all 1,156 ports | `make checks`, top run 11 |

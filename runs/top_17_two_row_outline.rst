@@ -49,6 +49,37 @@ slice tree as 190.7 to 251.5 ps at the slow corner and the routed views
 give 161.0 to 219.8 ps, so the top's registers were balanced about 30 ps
 late against the routed slices.
 
+The flat checks of ``make checks`` were then run on this pair (slice run
+22 O's final database with top run 17's, from a clone whose build folder
+links to both; 18:31 to 18:45):
+
+==========================  ==========================================
+Check                       Result
+==========================  ==========================================
+flat_timing func, SS        FAIL: setup -8.82 ps on one endpoint
+                            (``scan_in[14]`` to the scan input of
+                            ``u_slice1/app_seq_q[0]``, launch clock
+                            434.8 ps against 374.7 ps at the capture);
+                            hold +5.44 ps
+flat_timing func, FF        PASS: setup +210.97 ps, hold +3.90 ps
+flat_timing shift, SS, FF   PASS
+port_budgets func, SS       FAIL: 93 slice ports outside their budget,
+                            hold shares up to about 7 ps short
+                            (``px_valid``, ``px_data``)
+port_budgets func, FF       PASS
+clock_tree func, SS, FF     PASS: insertion 454.2 ps, skew 73.8 ps
+==========================  ==========================================
+
+This repeats what top run 10 had found: a top balanced on the clock-tree
+abstract leaves its registers late against the routed slices, and the
+repair stage, which does not touch the tree, does not take it back. A
+make order in which the top is placed and routed on that abstract while
+the slice routes (for a shorter ``make signoff``) was therefore not
+committed. The abstract models the tree's wires with the platform's clock
+RC (51 ohm/um); a trial view of the same database with the clock-tree
+stage's M5 RC read the slice tree as 175.9 to 223.9 ps, about 10 ps from
+the routed views instead of 30 ps, which has not yet been tried on a top.
+
 The floorplan check passes every item but the die area (78,925 um2
 against the 70,000 um2 goal). The frozen outline's top had read -52.69 ps
 at the end of global routing after 60 iterations (top run 15 F), and its

@@ -63,9 +63,10 @@ flat_timing func, SS        FAIL: setup -8.82 ps on one endpoint
                             hold +5.44 ps
 flat_timing func, FF        PASS: setup +210.97 ps, hold +3.90 ps
 flat_timing shift, SS, FF   PASS
-port_budgets func, SS       FAIL: 93 slice ports outside their budget,
-                            hold shares up to about 7 ps short
-                            (``px_valid``, ``px_data``)
+port_budgets func, SS       FAIL: 93 misses, hold margins of 92 port
+                            copies below zero, down to -16.0 ps
+                            (``px_data``, ``px_valid`` and the ``sts_``
+                            outputs)
 port_budgets func, FF       PASS
 clock_tree func, SS, FF     PASS: insertion 454.2 ps, skew 73.8 ps
 ==========================  ==========================================

@@ -130,11 +130,12 @@ P1   A 10 um channel carries its pair's 420 nets     serious   The channel is 12
      tracks (94%), because the macros block M4 and             tracks. Both counts leave out the router's      routes without overflow,
      partitions may not use M6 to reach M5 over the            25% layer adjustment, under which the wider     but with setup -196 ps
      macros.                                                   mouth is full too. Open: see section 4.         (open)
-P2   52 of the 210 signal pins of each 128x64        minor     An M5 keep-out over each pin column was tried   slice detailed route
-     register file lie 24 nm from the end of one of            and overflowed the global router (slice run
-     its own M4 rails, so a via on the pin puts its            16, variant B), so it was dropped. The
-     M4 pad 13 nm from the rail.                               router's pin access is judged at detailed
-                                                               route.
+P2   52 of the 210 signal pins of each 128x64        serious   An M5 keep-out over each pin column was tried   slice detailed route, sign-off
+     register file lie 24 nm from the end of one of            and overflowed the global router (slice run     routing and lvs (open)
+     its own M4 rails, so a via on the pin puts its            16, variant B), so it was dropped. The two-row
+     M4 pad 13 nm from the rail.                               slice's detailed route left one such short
+                                                               (rd_data[30] of a sample-store file) through
+                                                               all 64 passes (slice run 22, variant O). Open.
 P3   With a 97.2 um slice the pins of the MX and     minor     The slice takes 174 row pairs (98.28 um),       top detailed route
      R180 copies lie 24 nm off the top's M4                    24 nm off the M4 pitch, so mirrored pins land
      tracks.                                                   on track.

@@ -188,3 +188,20 @@ any more ("remove the row"; it was removed). The sign-off figures: setup
 +11.08 ps (func, SS), hold +6.74 ps (func, FF), static IR drop 0.42%,
 power 67.5 mW; gate-level simulation, DRC, equivalence, coverage and
 mutants passed.
+
+6. The pin-edge short routed again
+----------------------------------
+
+The short's net was routed again on variant O's routed database (probe
+script, six threads, jemalloc, 2026-12-27 from 18:11): its wire was
+removed, an incremental global route gave it a guide, and the detailed
+router ran on the whole database. The router reads the other nets' wires
+but still makes a whole first pass (13.5 GB peak), and went 21 / 20 / 20 /
+0 in 30.8 minutes after 9 minutes of pin access. A first try with the
+system allocator at four threads had been stopped by the kernel's
+out-of-memory killer (14.4 GB) while three other runs shared the machine.
+The route stage now does the same when its detailed route leaves
+violations (at most two rounds, flow/common/eco_route.tcl). The repaired
+database was filled as the route stage fills and taken through the repair
+and final stages by make.
+

@@ -303,3 +303,51 @@ proc eco_detailed_route {block retries args} {
     puts "detailed route attempt $attempt stopped on pin access, wires removed from [llength $nets] nets"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Router violations left by the detailed route
+# ----------------------------------------------------------------------------
+
+# Signal nets named in a detailed-route report
+proc eco_report_nets {block report} {
+  set nets {}
+  set file [open $report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    if {$name in {VDD VSS}} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name of the router's report $report is not in the database"
+    }
+    lappend nets $net
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
+# The wires of the nets in the report are removed, the nets get new guides
+# from an incremental global route, and the router runs again, at most the
+# given number of rounds. Each round writes a report of its own and copies
+# it over the given one, which then names what is left; the router's first
+# report is kept beside it (_first).
+proc eco_route_violations {block report rounds args} {
+  set stem [file rootname $report]
+  if {![llength [eco_report_nets $block $report]]} {
+    return
+  }
+  file copy -force $report ${stem}_first.rpt
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set nets [eco_report_nets $block $report]
+    if {![llength $nets]} {
+      break
+    }
+    puts "router violations round $round: wires removed from [llength $nets] nets: [lmap net $nets {$net getName}]"
+    global_route -start_incremental
+    foreach net $nets {
+      eco_clear_wire $net
+    }
+    global_route -end_incremental
+    eco_detailed_route $block 3 -output_drc ${stem}_round$round.rpt {*}$args
+    file copy -force ${stem}_round$round.rpt $report
+  }
+  puts "router violations: [llength [eco_report_nets $block $report]] nets left in $report"
+}

@@ -197,7 +197,7 @@ script, six threads, jemalloc, 2026-12-27 from 18:11): its wire was
 removed, an incremental global route gave it a guide, and the detailed
 router ran on the whole database. The router reads the other nets' wires
 but still makes a whole first pass (13.5 GB peak), and went 21 / 20 / 20 /
-0 in 30.8 minutes after 9 minutes of pin access. A first try with the
+0 in 30.8 minutes after 5.5 minutes of pin access. A first try with the
 system allocator at four threads had been stopped by the kernel's
 out-of-memory killer (14.4 GB) while three other runs shared the machine.
 The route stage now does the same when its detailed route leaves

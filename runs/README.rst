@@ -52,6 +52,7 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 22O  7ea4515     grt       -2.57     -2.57     5.36      0         --     --
 22O  7ea4515     route     -44.97    -11,757   6.19      0         2      --
 22O  7ea4515     eco       +11.08    0         6.74      0         2      7,545
+22O  7ea4515     eco       +11.11    0         6.67      0         0      7,545
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 6 were made on 2026-12-24, and later runs on 2026-12-25. From
@@ -99,8 +100,9 @@ passes in brackets (``slice_21_resistance_aware.rst``). Run 22 tries four
 reliefs of the one-row slice's wiring hotspot (G, P, Q, R), each of which
 overflowed the stage's first global route, and then rebuilds the two-row
 slice of run 15 with the flow of commit 7ea4515 (O); its grt row is read
-partly on routes that miss moved cells' pins (EST-0026), as run 21's
-(``slice_22_hotspot_relief.rst``).
+partly on routes that miss moved cells' pins (EST-0026), as run 21's, and
+its second eco row is read after its one short was routed again, in
+sign-off (SIGNOFF PASS) (``slice_22_hotspot_relief.rst``).
 
 2. Top level
 ------------

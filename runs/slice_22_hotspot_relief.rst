@@ -205,3 +205,17 @@ violations (at most two rounds, flow/common/eco_route.tcl). The repaired
 database was filled as the route stage fills and taken through the repair
 and final stages by make.
 
+The repair stage then read +11.11 ps setup and +6.76 ps hold with no slew
+miss and every wire equal to the repaired route's, and a second whole
+``signoff run`` (signoff 1.6d, four jobs, ``--record``, 2026-12-27 from
+19:18 to 20:04, on commit e8a07ad's configuration) ended::
+
+  SIGNOFF PASS rop_slice: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+with setup +11.11 ps (func, SS), hold +6.67 ps (func, FF), static IR drop
+0.42% and 67.5 mW, and wrote its figures to ``runs/signoff.csv``. The
+database differs from what the committed route stage would build in one
+respect: the round that routed the short's net again ran from a probe
+script at six threads, where the stage runs it at twelve.
+

@@ -15,7 +15,7 @@ abstracts beside a 75.2 um spine, the south strip along the bottom edge.
 
 ## Status
 
-**Not signed off, not released.** The Makefile builds the two-row outline
+**Slice signed off, top not signed off, not released.** The Makefile builds the two-row outline
 of the specification (floorplan section): a slice of 124.0 x 108.0 um
 (13,390 um2) with its register files in four columns of two, in a die of
 329.2 x 239.8 um (78,925 um2, 1.37:1) with a 75.2 um spine. The die is over
@@ -24,10 +24,10 @@ slice of the outline that meets it (one row of four facing register-file
 pairs, 98.3 um tall) did not route (slice runs 21 and 22).
 
 - Slice: rebuilt with the current flow and routed (slice run 22, variant
-  O). One short is left at a register-file pin (the pin-edge short of
-  slice runs 14 and 15). A whole `signoff` run failed on it (`routing`,
-  `lvs`) and on a pending row that no longer applied, since removed;
-  everything else passed (setup +11.08 ps, hold +6.74 ps, IR drop 0.42%).
+  O); a whole `signoff --record` run passed (SIGNOFF PASS: setup
+  +11.11 ps, hold +6.67 ps, IR drop 0.42%) after the one short that its
+  detailed route left at a register-file pin was routed again, as the
+  route stage now does.
 - Top: placed, given its tree and routed (0 violations) on that slice's
   clock-tree abstract, and repaired on its routed views: setup +26.98 ps,
   hold +3.90 ps (top run 17). Not signed off.
@@ -57,7 +57,7 @@ Timing through the register files rests on their typical-only model.
 | Gate-level simulation, slice | every run passes | 24 of 24 | sign-off, slice run 13 |
 | Slice cells | about 24,000 (estimate) | 39,309 routed, `PARK_DEPTH` = 32 | slice run 15 |
 | Spine cells | about 15,000 (estimate) | 15,983 placed | top run 5 |
-| Slice setup, hold | not negative | +11.08 ps, +6.74 ps (sign-off, which failed on one short) | slice run 22 O |
+| Slice setup, hold | not negative | +11.11 ps, +6.67 ps (sign-off) | slice run 22 O |
 | Top setup, hold | not negative | +14.04, +4.31 ps | top run 11 |
 | Flat timing, both levels | not negative | +12.04 ps setup (SS), +4.31 ps hold (FF) | `make checks`, top run 11 |
 | Slice budgets, four contexts | within budget | all 1,156 ports | `make checks`, top run 11 |
@@ -71,9 +71,9 @@ Timing through the register files rests on their typical-only model.
 | Slice outline area | at most 14,000 um2 (goal) | 13,390 um2 | slice run 22 O |
 | Top wires in slice outlines, M1 to M5 | none | 0 | `scripts/check_slice_margins.py`, top run 11 |
 | Write latency | at most 10 cycles | 6 cycles | `make check-latency` |
-| Static IR drop | 0.5% slice, 2.5% top | 0.42%, 2.13% | sign-off, slice run 15, top run 11 |
-| Router violations, DRC | none | 0, 0 | slice run 15, top run 11 |
-| Sign-off | SIGNOFF PASS | slice PASS (run 15); top OPEN on `lvs` wells (run 11) | whole `signoff` runs, 2026-12-26 |
+| Static IR drop | 0.5% slice, 2.5% top | 0.42%, 2.13% | sign-off, slice run 22 O, top run 11 |
+| Router violations, DRC | none | 0, 0 | slice run 22 O (after the reroute round), top run 11 |
+| Sign-off | SIGNOFF PASS | slice PASS (run 22 O, `--record`); top not run on the current flow (top run 11: OPEN on `lvs` wells) | whole `signoff` runs, 2026-12-27 and 2026-12-26 |
 | `make signoff` | at most 5 h, one piece | not run in one piece | -- |
 
 The slice is above its cell estimate with its sizing parameter at the bottom
@@ -81,10 +81,10 @@ of its range (`PARK_DEPTH` = 32); no function was cut or padded to move it.
 
 ## Open
 
-- Neither level is signed off in the committed flow (above), and the die
+- The top is not signed off in the committed flow (above), and the die
   area goal is missed (78,925 um2 against 70,000 um2).
-- `runs/signoff.csv` holds slice run 13's and top run 9's figures; no run
-  with `--record` has been made since.
+- `runs/signoff.csv` holds slice run 22 O's figures (`--record`) and top
+  run 9's; the top has had no `--record` run since.
 - Four mutants survive, each invisible at the ports (`make mutants`).
 - In shift mode OpenSTA passes no clock through an ICG held transparent,
   so the flow's shift timing leaves slice registers untimed; the flat check

@@ -13,9 +13,11 @@ The ports and their rules are given in the Kewanee-ROP interface document, and
 the clock tree and floorplan in the Kewanee-ROP specification, sections 7
 and 8.
 
-The slice is signed off in slice run 15. The top is not signed off, because
-its sign-off run with that slice ended SIGNOFF OPEN on one ``lvs`` item (top
-run 11, section 9). Both runs were built in the outline of section 2, a slice
+The slice is signed off in slice run 22 (variant O, built with the current
+flow) and earlier in slice run 15. The top is not signed off: its last
+sign-off run, with slice run 15, ended SIGNOFF OPEN on one ``lvs`` item
+(top run 11, section 9), and no top built with the current flow has been
+signed off. Both runs were built in the outline of section 2, a slice
 of 123.984 x 108.000 um in a die of 329.184 x 239.760 um, which the flow
 builds again after the flatter outline of the die-area goal did not route
 (section 9). Most measured figures in these notes come from slice run 15 and

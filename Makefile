@@ -13,13 +13,18 @@ SIGNOFF_CORES ?= 4
 
 all: rop_slice-place kewanee_rop-place
 
-# The top is built on the views of the routed slice, which its sign-off and
-# the flat checks read too. Built on the abstract of the slice's clock tree
-# (top run 10), the top was balanced and repaired against a slice tree about
-# 25 ps longer at the slow corner than the routed one, and missed the flat
-# checks with the routed slice. CI builds no routed slice and takes the
-# abstract of the placed slice instead.
+# The top is placed, given its tree and routed on the abstract of the
+# slice's clock tree (flow/kewanee_rop.mk), and repaired and finished on the
+# views of the routed slice, which its sign-off and the flat checks read
+# too. Built on the clock-tree abstract to the end (top run 10), the top was
+# balanced and repaired against a slice tree about 25 ps longer at the slow
+# corner than the routed one, and missed the flat checks with the routed
+# slice; the abstract now models the tree's wires as the clock-tree stage
+# does (flow/rop_slice/abstract.tcl), and a top built so passed every flat
+# check with the routed slice (top run 17, variant B). CI builds no routed
+# slice and takes the abstract of the placed slice instead.
 ROP_SLICE_VIEWS ?= build/rop_slice/views
+ROP_SLICE_PLAN_VIEWS ?= build/rop_slice/abstract
 ROP_SLICE_FINAL_VIEWS := build/rop_slice/views
 
 include flow/rop_slice.mk
@@ -29,6 +34,7 @@ include flow/checks.mk
 include flow/handoff.mk
 
 $(ROP_SLICE_VIEWS)/rop_slice_slow.lib $(ROP_SLICE_VIEWS)/rop_slice_fast.lib: $(ROP_SLICE_VIEWS)/rop_slice.lef ;
+$(ROP_SLICE_PLAN_VIEWS)/rop_slice_slow.lib $(ROP_SLICE_PLAN_VIEWS)/rop_slice_fast.lib: $(ROP_SLICE_PLAN_VIEWS)/rop_slice.lef ;
 $(KEWANEE_ROP_BUILD)/synth.v: $(KEWANEE_ROP_BUILD)/synth.odb ;
 
 # ----------------------------------------------------------------------------
@@ -71,9 +77,10 @@ early-top: $(KEWANEE_ROP_BUILD)/synth.v
 
 # Every level is rebuilt to GDS and its views, then judged: signoff on the
 # slice before the top, and the project's own scripts. Steps that do not
-# depend on each other run side by side: the slice's sign-off beside the
-# top's build, and the checks, scan shift and hand-off (which reads the
-# checks' results) beside the top's
+# depend on each other run side by side: the top's placement and route on
+# the slice's clock-tree abstract beside the slice's own route, the slice's
+# sign-off beside the top's repair and final stages, and the checks, scan
+# shift and hand-off (which reads the checks' results) beside the top's
 # sign-off. The four-state runs read only the RTL and start at once. The two
 # sign-off runs never overlap, because the top's reads the slice's report
 # and the two together once ran the machine out of memory.
@@ -84,8 +91,8 @@ early-top: $(KEWANEE_ROP_BUILD)/synth.v
 VERDICTS          := build/verdicts
 SIGNOFF_JOBS      := 4
 SIGNOFF_TOP_CORES := 6
-SIGNOFF_STEPS     := build-rop_slice signoff-rop_slice build-kewanee_rop signoff-kewanee_rop \
-                     checks scan-shift four-state handoff
+SIGNOFF_STEPS     := abstract-rop_slice build-rop_slice signoff-rop_slice route-kewanee_rop build-kewanee_rop \
+                     signoff-kewanee_rop checks scan-shift four-state handoff
 
 .PHONY: signoff views verdict-clean $(addprefix step-,$(SIGNOFF_STEPS))
 
@@ -103,7 +110,9 @@ signoff: verdict-clean
 # The sub-make is named indirectly, so that make -n only lists the steps.
 SUBMAKE = $(MAKE) --no-print-directory
 
+step_abstract-rop_slice  = $(SUBMAKE) rop_slice-abstract
 step_build-rop_slice     = $(SUBMAKE) rop_slice-gds rop_slice-views
+step_route-kewanee_rop   = $(SUBMAKE) kewanee_rop-route
 step_signoff-rop_slice   = signoff run signoff/rop_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/rop_slice
 step_build-kewanee_rop   = $(SUBMAKE) kewanee_rop-gds kewanee_rop-views
 step_signoff-kewanee_rop = signoff run signoff/kewanee_rop.toml -D slice_views=$(ROP_SLICE_FINAL_VIEWS) \
@@ -118,9 +127,11 @@ step_handoff             = $(SUBMAKE) handoff handoff-bad
 # the bar passed, and is otherwise recorded as failed without running. The
 # top's sign-off and the checks read the slice's sign-off report whatever
 # its verdict.
-step-build-rop_slice:
+step-abstract-rop_slice:
+step-build-rop_slice:     step-abstract-rop_slice
 step-signoff-rop_slice:   step-build-rop_slice
-step-build-kewanee_rop:   step-build-rop_slice
+step-route-kewanee_rop:   step-abstract-rop_slice
+step-build-kewanee_rop:   step-build-rop_slice step-route-kewanee_rop
 step-signoff-kewanee_rop: step-build-kewanee_rop | step-signoff-rop_slice
 step-checks:              step-build-kewanee_rop | step-signoff-rop_slice
 step-scan-shift:          step-build-kewanee_rop
@@ -145,7 +156,7 @@ CI_TARGETS := bench coverage mutants early check-floorplan check-floorplan-bad
 # The views' file names are given on the command line too, since this make
 # exports the routed slice's to the sub-make's environment.
 CI_SLICE_VIEWS := build/rop_slice/abstract
-CI_SLICE_NAMES := ROP_SLICE_VIEWS=$(CI_SLICE_VIEWS) ROP_SLICE_LEF=$(CI_SLICE_VIEWS)/rop_slice.lef \
+CI_SLICE_NAMES := ROP_SLICE_VIEWS=$(CI_SLICE_VIEWS) ROP_SLICE_PLAN_VIEWS=$(CI_SLICE_VIEWS) ROP_SLICE_LEF=$(CI_SLICE_VIEWS)/rop_slice.lef \
                   ROP_SLICE_LIB_SLOW=$(CI_SLICE_VIEWS)/rop_slice_slow.lib \
                   ROP_SLICE_LIB_FAST=$(CI_SLICE_VIEWS)/rop_slice_fast.lib \
                   ROP_SLICE_LIB_TYPICAL=$(CI_SLICE_VIEWS)/rop_slice_typical.lib

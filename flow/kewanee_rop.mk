@@ -28,6 +28,19 @@ ROP_SLICE_LIB_FAST ?= $(ROP_SLICE_VIEWS)/rop_slice_fast.lib
 ROP_SLICE_LIB_TYPICAL ?= $(ROP_SLICE_VIEWS)/rop_slice_typical.lib
 ROP_SLICE_GDS      ?= $(KEWANEE_ROP_ROOT)/build/rop_slice/final.gds
 
+# The stages up to the route time the slices through the slice's clock-tree
+# abstract, so that the top is placed and routed while the slice itself is
+# routed. Its LEF has the final view's outline, pins and obstructions (the
+# whole of M1 to M5), since the slice's pins are fixed at its floorplan.
+# The repair stage and every stage after it time the slices through the
+# final views.
+ROP_SLICE_PLAN_VIEWS    ?= $(KEWANEE_ROP_ROOT)/build/rop_slice/abstract
+ROP_SLICE_PLAN_LEF      ?= $(ROP_SLICE_PLAN_VIEWS)/rop_slice.lef
+ROP_SLICE_PLAN_LIB_SLOW ?= $(ROP_SLICE_PLAN_VIEWS)/rop_slice_slow.lib
+ROP_SLICE_PLAN_LIB_FAST ?= $(ROP_SLICE_PLAN_VIEWS)/rop_slice_fast.lib
+KEWANEE_PLAN = ROP_SLICE_LEF=$(ROP_SLICE_PLAN_LEF) ROP_SLICE_LIB_SLOW=$(ROP_SLICE_PLAN_LIB_SLOW) \
+               ROP_SLICE_LIB_FAST=$(ROP_SLICE_PLAN_LIB_FAST)
+
 KEWANEE_ROP_SDC    := $(KEWANEE_ROP_ROOT)/constraints/kewanee_rop.func.sdc \
                       $(KEWANEE_ROP_ROOT)/constraints/kewanee_rop.shift.sdc
 KEWANEE_ROP_COMMON := $(call stamped,$(KEWANEE_ROP_FLOW)/settings.tcl $(KEWANEE_ROP_FLOW)/load.tcl \
@@ -46,6 +59,7 @@ KEWANEE_ORFS = $(MAKE) -j 1 -f $(FLOW_HOME)/Makefile \
                DONT_USE_CELLS="$(ROP_SYNTH_DONT_USE)"
 
 KEWANEE_OPENROAD = cd $(KEWANEE_ROP_ROOT) && openroad -exit -no_init -threads $(KEWANEE_CORES) -log
+KEWANEE_PLAN_OPENROAD = cd $(KEWANEE_ROP_ROOT) && $(KEWANEE_PLAN) openroad -exit -no_init -threads $(KEWANEE_CORES) -log
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -72,50 +86,50 @@ kewanee_rop-views:     $(KEWANEE_ROP_BUILD)/views/kewanee_rop.lef
 
 $(KEWANEE_ROP_BUILD)/synth.odb: $(call stamped,$(KEWANEE_ROP_RTL) $(KEWANEE_ROP_FLOW)/config.mk \
                                 $(KEWANEE_ROP_ROOT)/flow/common/platform.mk $(KEWANEE_ROP_ROOT)/flow/common/dont_use.mk) \
-                                $(ROP_SLICE_LEF) $(ROP_SLICE_LIB_SLOW)
+                                $(ROP_SLICE_PLAN_LEF) $(ROP_SLICE_PLAN_LIB_SLOW)
 	mkdir -p $(KEWANEE_ROP_BUILD)/logs
 	rm -rf $(KEWANEE_ROP_BUILD)/orfs
-	$(KEWANEE_ORFS) synth
+	$(KEWANEE_ORFS) ROP_SLICE_LEF=$(ROP_SLICE_PLAN_LEF) ROP_SLICE_LIB_SLOW=$(ROP_SLICE_PLAN_LIB_SLOW) synth
 	cp $(KEWANEE_ROP_BUILD)/orfs/results/asap7/kewanee_rop/base/1_2_yosys.v $(KEWANEE_ROP_BUILD)/synth.v
 	cp $(KEWANEE_ROP_BUILD)/orfs/reports/asap7/kewanee_rop/base/synth_stat.txt $(KEWANEE_ROP_BUILD)/synth_stat.txt
 	cp $(KEWANEE_ROP_BUILD)/orfs/results/asap7/kewanee_rop/base/1_synth.odb $@
 
 $(KEWANEE_ROP_BUILD)/floorplan.odb: $(KEWANEE_ROP_BUILD)/synth.odb $(call stamped,$(KEWANEE_ROP_FLOW)/floorplan.tcl) \
-                                    $(KEWANEE_ROP_COMMON) $(ROP_SLICE_LIB_FAST)
-	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/floorplan.log $(KEWANEE_ROP_FLOW)/floorplan.tcl
+                                    $(KEWANEE_ROP_COMMON) $(ROP_SLICE_PLAN_LIB_FAST)
+	$(KEWANEE_PLAN_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/floorplan.log $(KEWANEE_ROP_FLOW)/floorplan.tcl
 	test -s $@
 
 $(KEWANEE_ROP_BUILD)/scan.odb: $(KEWANEE_ROP_BUILD)/floorplan.odb $(KEWANEE_ROP_COMMON) \
                                $(call stamped,$(KEWANEE_ROP_FLOW)/scan.tcl $(KEWANEE_ROP_FLOW)/guides.tcl \
                                $(KEWANEE_ROP_ROOT)/flow/scripts/scan_insert.tcl)
-	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/scan.log $(KEWANEE_ROP_FLOW)/scan.tcl
+	$(KEWANEE_PLAN_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/scan.log $(KEWANEE_ROP_FLOW)/scan.tcl
 	test -s $@
 
 $(KEWANEE_ROP_BUILD)/pdn.odb: $(KEWANEE_ROP_BUILD)/scan.odb $(call stamped,$(KEWANEE_ROP_FLOW)/pdn.tcl) $(KEWANEE_ROP_COMMON)
-	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/pdn.log $(KEWANEE_ROP_FLOW)/pdn.tcl
+	$(KEWANEE_PLAN_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/pdn.log $(KEWANEE_ROP_FLOW)/pdn.tcl
 	test -s $@
 
-# Stages from placement on time the slices through their views, so new
-# slice views start the flow again from placement.
+# Stages from placement on time the slices through their abstract, so a new
+# abstract starts the flow again from placement.
 $(KEWANEE_ROP_BUILD)/place.odb: $(KEWANEE_ROP_BUILD)/pdn.odb $(call stamped,$(KEWANEE_ROP_FLOW)/place.tcl) $(KEWANEE_ROP_COMMON) \
-                                $(ROP_SLICE_LIB_SLOW) $(ROP_SLICE_LIB_FAST)
-	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/place.log $(KEWANEE_ROP_FLOW)/place.tcl
+                                $(ROP_SLICE_PLAN_LIB_SLOW) $(ROP_SLICE_PLAN_LIB_FAST)
+	$(KEWANEE_PLAN_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/place.log $(KEWANEE_ROP_FLOW)/place.tcl
 	test -s $@
 
 $(KEWANEE_ROP_BUILD)/cts.odb: $(KEWANEE_ROP_BUILD)/place.odb $(call stamped,$(KEWANEE_ROP_FLOW)/cts.tcl) $(KEWANEE_ROP_COMMON)
-	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/cts.log $(KEWANEE_ROP_FLOW)/cts.tcl
+	$(KEWANEE_PLAN_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/cts.log $(KEWANEE_ROP_FLOW)/cts.tcl
 	test -s $@
 
 # With the default allocator the detailed router grew past 15 GB in its
 # first pass and the kernel stopped it. With jemalloc it peaked at 14.6 GB
 # at four threads and gave memory back between passes. In make signoff the
-# route runs beside the slice's sign-off (four jobs, up to about 13 GB), so
-# it takes ten threads, pinned so that it repeats exactly.
+# route runs beside the slice's detailed route (eight threads, about 11 GB),
+# so it takes six threads, pinned so that it repeats exactly.
 KEWANEE_ALLOCATOR    ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-KEWANEE_ROUTE_CORES   = 10
+KEWANEE_ROUTE_CORES   = 6
 
 $(KEWANEE_ROP_BUILD)/route.odb: $(KEWANEE_ROP_BUILD)/cts.odb $(call stamped,$(KEWANEE_ROP_FLOW)/route.tcl) $(KEWANEE_ROP_COMMON)
-	cd $(KEWANEE_ROP_ROOT) && LD_PRELOAD=$(KEWANEE_ALLOCATOR) openroad -exit -no_init -threads $(KEWANEE_ROUTE_CORES) \
+	cd $(KEWANEE_ROP_ROOT) && $(KEWANEE_PLAN) LD_PRELOAD=$(KEWANEE_ALLOCATOR) openroad -exit -no_init -threads $(KEWANEE_ROUTE_CORES) \
 	  -log $(KEWANEE_ROP_BUILD)/logs/route.log $(KEWANEE_ROP_FLOW)/route.tcl
 	test -s $@
 
@@ -141,6 +155,7 @@ $(KEWANEE_ROP_BUILD)/route.spef: $(KEWANEE_ROP_BUILD)/route.odb $(call stamped,$
 KEWANEE_ECO_CORES = 8
 
 $(KEWANEE_ROP_BUILD)/eco.odb: $(KEWANEE_ROP_BUILD)/route.odb $(KEWANEE_ROP_BUILD)/route.spef $(KEWANEE_ROP_COMMON) \
+                              $(ROP_SLICE_LIB_SLOW) $(ROP_SLICE_LIB_FAST) \
                               $(call stamped,$(KEWANEE_ROP_FLOW)/eco.tcl $(KEWANEE_ROP_FLOW)/eco_hold.tcl \
                               $(KEWANEE_ROP_ROOT)/flow/common/eco_route.tcl $(KEWANEE_ROP_ROOT)/scripts/check_eco_wires.tcl)
 	cd $(KEWANEE_ROP_ROOT) && openroad -exit -no_init -threads $(KEWANEE_ECO_CORES) \
@@ -203,7 +218,7 @@ $(KEWANEE_ROP_BUILD)/views/kewanee_rop.lef: $(KEWANEE_ROP_BUILD)/final.odb $(cal
 # ----------------------------------------------------------------------------
 
 kewanee_rop-congestion: $(KEWANEE_ROP_BUILD)/place.odb
-	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/congestion.log $(KEWANEE_ROP_FLOW)/congestion.tcl
+	$(KEWANEE_PLAN_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/congestion.log $(KEWANEE_ROP_FLOW)/congestion.tcl
 
 kewanee_rop-check: $(KEWANEE_ROP_BUILD)/place.odb
 	$(KEWANEE_OPENROAD) $(KEWANEE_ROP_BUILD)/logs/check.log $(KEWANEE_ROP_ROOT)/scripts/check_floorplan_top.tcl

@@ -70,11 +70,11 @@ $(ROP_SLICE_BUILD)/cts.odb: $(ROP_SLICE_BUILD)/place.odb $(call stamped,flow/rop
 $(ROP_SLICE_BUILD)/grt.odb: $(ROP_SLICE_BUILD)/cts.odb $(call stamped,flow/rop_slice/grt.tcl)
 	$(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/grt.log flow/rop_slice/grt.tcl
 
-# Detailed routing runs alone in make signoff, so it takes twelve threads,
-# pinned so that it repeats exactly. It runs with jemalloc, which kept it
-# near 11 GB instead of 15 at eight threads (13.7 GB in slice runs 14 and
-# 15).
-ROP_SLICE_ROUTE_THREADS = 12
+# In make signoff detailed routing runs beside the top's placement, clock
+# tree and route (six threads), so it takes eight threads, pinned so that it
+# repeats exactly. It runs with jemalloc, which kept it near 11 GB instead
+# of 15 at eight threads (13.7 GB in slice runs 14 and 15).
+ROP_SLICE_ROUTE_THREADS = 8
 ROP_SLICE_ROUTE = ROP_BUILD=$(ROP_SLICE_BUILD) LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) \
                   openroad -threads $(ROP_SLICE_ROUTE_THREADS) -no_init -exit
 

@@ -142,6 +142,8 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 17   5458e72     grt       +15.66    0         9.69      0         --     --
 17   5458e72     route     --        --        --        --        0      --
 17   5458e72     eco       +26.98    0         3.90      0         0      --
+17B  5458e72     route     --        --        --        --        0      --
+17B  5458e72     eco       +19.38    0         5.40      0         0      --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 3 were made on 2026-12-24, runs 4 to 6 on 2026-12-25. Hold is
@@ -188,5 +190,7 @@ alone, stopped after nine passes with the router's count in brackets
 Run 17 is the top in the two-row outline again (75.2 um spine), built by
 make with the current flow on the clock-tree abstract of slice run 22's
 variant O; its place row gives the placement probe's overflow, and its grt
-row the end of the route stage's global routing
+row the end of the route stage's global routing, and its eco row the top
+repaired on the routed slice views; 17B is the same on the abstract with
+the clock-tree stage's wire RC, whose pair passes the flat checks
 (``top_17_two_row_outline.rst``).

@@ -76,10 +76,38 @@ abstract leaves its registers late against the routed slices, and the
 repair stage, which does not touch the tree, does not take it back. A
 make order in which the top is placed and routed on that abstract while
 the slice routes (for a shorter ``make signoff``) was therefore not
-committed. The abstract models the tree's wires with the platform's clock
-RC (51 ohm/um); a trial view of the same database with the clock-tree
-stage's M5 RC read the slice tree as 175.9 to 223.9 ps, about 10 ps from
-the routed views instead of 30 ps, which has not yet been tried on a top.
+committed as it stood: the abstract modelled the tree's wires with the
+platform's clock RC (51 ohm/um). With the clock-tree stage's M5 RC the
+same database reads the slice tree as 175.9 to 223.9 ps, about 10 ps from
+the routed views instead of 30 ps (variant B, below).
+
+Variant B repeated the run from the grid-stage database (same floorplan,
+scan and grid) on an abstract of the same slice database written with the
+clock-tree stage's M5 wire RC (slice tree 175.9 to 223.9 ps at the slow
+corner), by make on 2026-12-27 from 18:49: placement +5.19 ps, tree
++0.73 ps / +9.12 ps (register tree 491.8 ps against 488.0 ps at the slice
+sinks), end of global routing +2.78 ps / +9.56 ps, detailed route 4,377 /
+451 / 267 / 2 / 0 (six threads, 49 minutes for the stage), then the repair
+and final stages on the routed views of slice run 22 O after its reroute
+round (the extracted route read -16.67 ps; threshold swaps gave +15.12 ps,
+final +19.38 ps setup, +5.40 ps hold). The flat checks on this pair (20:14
+to 20:23) all passed:
+
+==========================  ==========================================
+Check                       Result
+==========================  ==========================================
+flat_timing func, SS        setup +11.11 ps, hold +22.80 ps
+flat_timing func, FF        setup +244.95 ps, hold +5.40 ps
+flat_timing shift, SS, FF   pass (hold +22.80 ps and +5.40 ps)
+port_budgets func, SS, FF   no miss; tightest hold margins 8.6 ps and
+                            13.7 ps
+clock_tree func, SS, FF     insertion 435.5 ps, skew 51.7 ps
+==========================  ==========================================
+
+So the top can be placed, given its tree and routed on the clock-tree
+abstract, beside the slice's own route, once the abstract models the
+tree's wires as the clock-tree stage does; the flow's make order now does
+so. The top was not taken to sign-off in this session.
 
 The floorplan check passes every item but the die area (78,925 um2
 against the 70,000 um2 goal). The frozen outline's top had read -52.69 ps

@@ -16,6 +16,14 @@ load_corners $corner
 read_db $build_dir/$source.odb
 load_wire_model $signal_layers
 
+# The tree is routed on M4 and M5 at about 19 ohm/um, against the
+# platform's 51 ohm/um for clock wires, as in the clock-tree stage. Without
+# this the clock-tree abstract of slice run 22 (variant O) read a slice tree
+# of 190.7 to 251.5 ps at the slow corner against 161.0 to 219.8 ps in the
+# routed views, and with it 175.9 to 223.9 ps. The routed views read the
+# extracted parasitics and are not changed by it.
+set_wire_rc -clock -layer M5
+
 # The clock is propagated once the tree exists, so that every arc of the view
 # carries the insertion delay of the slice.
 set ::clock_tree_built [expr {$source ne "place"}]

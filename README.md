@@ -29,8 +29,10 @@ pairs, 98.3 um tall) did not route (slice runs 21 and 22).
   detailed route left at a register-file pin was routed again, as the
   route stage now does.
 - Top: placed, given its tree and routed (0 violations) on that slice's
-  clock-tree abstract, and repaired on its routed views: setup +26.98 ps,
-  hold +3.90 ps (top run 17). Not signed off.
+  clock-tree abstract and repaired on its routed views (top run 17,
+  variant B: setup +19.38 ps, hold +5.40 ps); with slice run 22 O every
+  flat check passes (func SS setup +11.11 ps, FF hold +5.40 ps, insertion
+  435.5 ps, skew 51.7 ps, all ports within budget). Not signed off.
 - `make signoff` has not run in one piece.
 
 The last signed pair is slice run 15 (SIGNOFF PASS) and top run 11 (SIGNOFF
@@ -58,10 +60,10 @@ Timing through the register files rests on their typical-only model.
 | Slice cells | about 24,000 (estimate) | 39,309 routed, `PARK_DEPTH` = 32 | slice run 15 |
 | Spine cells | about 15,000 (estimate) | 15,983 placed | top run 5 |
 | Slice setup, hold | not negative | +11.11 ps, +6.67 ps (sign-off) | slice run 22 O |
-| Top setup, hold | not negative | +14.04, +4.31 ps | top run 11 |
-| Flat timing, both levels | not negative | +12.04 ps setup (SS), +4.31 ps hold (FF) | `make checks`, top run 11 |
-| Slice budgets, four contexts | within budget | all 1,156 ports | `make checks`, top run 11 |
-| Insertion delay, skew | at most 600 ps, 100 ps | 438.9 ps, 51.6 ps | `make checks`, top run 11 |
+| Top setup, hold | not negative | +19.38, +5.40 ps (flow; not signed off); +14.04, +4.31 ps (top run 11) | top runs 17 B, 11 |
+| Flat timing, both levels | not negative | +11.11 ps setup (SS), +5.40 ps hold (FF) | `make checks` flat checks, top run 17 B with slice run 22 O |
+| Slice budgets, four contexts | within budget | all 1,156 ports (tightest hold margin 8.6 ps) | `make checks`, top run 17 B |
+| Insertion delay, skew | at most 600 ps, 100 ps | 435.5 ps, 51.7 ps | `make checks`, top run 17 B |
 | SLVT share | at most 32% | 7.5% slice, 6.7% block | `make checks`, top run 11 |
 | Scan chains, shift | at most 500 flops; every chain shifts | 412 / 489; 12 + 56 chains pass | `make scan-shift`, slice run 15, top run 11 |
 | Starting utilization | 54% | 53.91% | slice run 15 |

@@ -554,11 +554,11 @@ Die area over its goal                     78,925 um2 against at most 70,000 um2
 Thin hold at the fast corner, top          +4.31 ps on a scan path inside the spine, in the flow,  top run 11
                                            flat timing and sign-off alike
 Thin hold at the fast corner, slice        +3.57 ps in sign-off, +3.75 ps in the flow              slice run 15
-Tightest slice port against the budgets    20.7 ps at the slow corner, 14.9 ps at the fast         top run 11 with slice
-                                                                                                   run 15
-Slice views with the ``clk`` transition    not yet used to build a top, and the gap between the    top run 11
-                                           ideal-edge views and flat timing at 17 to 20 ps of
-                                           slew not measured path by path
+Tightest slice port against the budgets    8.6 ps of hold margin at the slow corner, 13.7 ps at    top run 17 B with slice
+                                           the fast corner (20.7 and 14.9 ps on top run 11)        run 22 O
+Slice views with the ``clk`` transition    used for the repair stage of top run 17 B, whose flat   top run 17 B
+                                           checks pass; the gap against ideal-edge views is not
+                                           measured path by path
 Top DRC sampled                            159 of 792 windows, no marker beyond the 13 stock       top runs 9, 10 and 11
                                            rules (82,383 stock markers on top run 11)
 Shift-mode timing inside the slices        OpenSTA passes no clock through a gate whose test       top run 11 with slice

@@ -91,10 +91,14 @@ early-top: $(KEWANEE_ROP_BUILD)/synth.v
 VERDICTS          := build/verdicts
 SIGNOFF_JOBS      := 4
 SIGNOFF_TOP_CORES := 6
+# Extra arguments of both sign-off runs. make release passes --release (the
+# whole run, with nothing allowed to stay open) and --record (the run's
+# figures are written to runs/signoff.csv).
+SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_STEPS     := abstract-rop_slice build-rop_slice signoff-rop_slice route-kewanee_rop build-kewanee_rop \
                      signoff-kewanee_rop checks scan-shift four-state handoff
 
-.PHONY: signoff views verdict-clean $(addprefix step-,$(SIGNOFF_STEPS))
+.PHONY: signoff release views verdict-clean $(addprefix step-,$(SIGNOFF_STEPS))
 
 views: rop_slice-views kewanee_rop-views
 
@@ -106,6 +110,9 @@ signoff: verdict-clean
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS))
 	scripts/verdicts.sh $(VERDICTS)
 
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS="--release --record"
+
 # Step commands
 # The sub-make is named indirectly, so that make -n only lists the steps.
 SUBMAKE = $(MAKE) --no-print-directory
@@ -113,9 +120,9 @@ SUBMAKE = $(MAKE) --no-print-directory
 step_abstract-rop_slice  = $(SUBMAKE) rop_slice-abstract
 step_build-rop_slice     = $(SUBMAKE) rop_slice-gds rop_slice-views
 step_route-kewanee_rop   = $(SUBMAKE) kewanee_rop-route
-step_signoff-rop_slice   = signoff run signoff/rop_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/rop_slice
+step_signoff-rop_slice   = signoff run signoff/rop_slice.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/rop_slice
 step_build-kewanee_rop   = $(SUBMAKE) kewanee_rop-gds kewanee_rop-views
-step_signoff-kewanee_rop = signoff run signoff/kewanee_rop.toml -D slice_views=$(ROP_SLICE_FINAL_VIEWS) \
+step_signoff-kewanee_rop = signoff run signoff/kewanee_rop.toml $(SIGNOFF_RUN_FLAGS) -D slice_views=$(ROP_SLICE_FINAL_VIEWS) \
                            -j $(SIGNOFF_TOP_CORES) --out build/signoff/kewanee_rop
 step_checks              = $(SUBMAKE) -k checks checks-bad
 step_scan-shift          = $(SUBMAKE) scan-shift

@@ -92,8 +92,9 @@ VERDICTS          := build/verdicts
 SIGNOFF_JOBS      := 4
 SIGNOFF_TOP_CORES := 6
 # Extra arguments of both sign-off runs. make release passes --release (the
-# whole run, with nothing allowed to stay open) and --record (the run's
-# figures are written to runs/signoff.csv).
+# whole run, with nothing allowed to stay open). signoff refuses --record
+# beside --release ("CI and releases compare figures with the record"), so
+# the figures of runs/signoff.csv are written by a run of their own.
 SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_STEPS     := abstract-rop_slice build-rop_slice signoff-rop_slice route-kewanee_rop build-kewanee_rop \
                      signoff-kewanee_rop checks scan-shift four-state handoff
@@ -111,7 +112,7 @@ signoff: verdict-clean
 	scripts/verdicts.sh $(VERDICTS)
 
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS=--release
 
 # Step commands
 # The sub-make is named indirectly, so that make -n only lists the steps.

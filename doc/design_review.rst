@@ -132,12 +132,14 @@ P1   A 10 um channel carries its pair's 420 nets     serious   The channel is 12
      macros.                                                   mouth is full too. Open: see section 4.         (open)
 P2   52 of the 210 signal pins of each 128x64        serious   An M5 keep-out over each pin column overflowed  slice detailed route, sign-off
      register file lie 24 nm from the end of one of            the global router (slice run 16, variant B).    routing and lvs (slice run 22
-     its own M4 rails, so a via on the pin puts its            The two-row slice's detailed route left one     O: SIGNOFF PASS)
-     M4 pad 13 nm from the rail.                               such short through all 64 passes (slice run
-                                                               22, variant O), so the route stage now routes
-                                                               the nets left in violation again, which
-                                                               cleared it in four passes. The pin geometry
-                                                               itself is unchanged.
+     its own M4 rails, so a via on the pin puts its            The two-row slice's detailed route left one     O: SIGNOFF PASS); the route
+     M4 pad 13 nm from the rail.                               such short through all 64 passes (slice run     stage's rounds on make signoff
+                                                               22, variant O), so the route stage now routes   run 1's routed database
+                                                               the nets left in violation again, each round
+                                                               in a session of its own: inside the stage's
+                                                               session two rounds left it (make signoff run
+                                                               1), in a session of its own one round cleared
+                                                               it. The pin geometry itself is unchanged.
 P3   With a 97.2 um slice the pins of the MX and     minor     The slice takes 174 row pairs (98.28 um),       top detailed route
      R180 copies lie 24 nm off the top's M4                    24 nm off the M4 pitch, so mirrored pins land
      tracks.                                                   on track.

@@ -78,8 +78,20 @@ ROP_SLICE_ROUTE_THREADS = 8
 ROP_SLICE_ROUTE = ROP_BUILD=$(ROP_SLICE_BUILD) LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) \
                   openroad -threads $(ROP_SLICE_ROUTE_THREADS) -no_init -exit
 
-$(ROP_SLICE_BUILD)/route.odb: $(ROP_SLICE_BUILD)/grt.odb $(call stamped,flow/rop_slice/route.tcl)
+# The repair rounds of the router's violations (at most two, each in a
+# session of its own, flow/rop_slice/route_fix.tcl) run with the system
+# allocator, as the one that cleared slice run 22 O's short did.
+ROP_SLICE_ROUTE_FIX = ROP_BUILD=$(ROP_SLICE_BUILD) openroad -threads $(ROP_SLICE_ROUTE_THREADS) -no_init -exit
+
+$(ROP_SLICE_BUILD)/route.odb: $(ROP_SLICE_BUILD)/grt.odb \
+                              $(call stamped,flow/rop_slice/route.tcl flow/rop_slice/route_fix.tcl flow/common/eco_route.tcl)
+	rm -f $(ROP_SLICE_BUILD)/route_drc*.rpt $(ROP_SLICE_BUILD)/route.odb
 	$(ROP_SLICE_ROUTE) -log $(ROP_SLICE_BUILD)/route.log flow/rop_slice/route.tcl
+	for round in 1 2; do \
+	  ROP_ROUTE_ROUND=$$round $(ROP_SLICE_ROUTE_FIX) -log $(ROP_SLICE_BUILD)/route_fix_$$round.log \
+	    flow/rop_slice/route_fix.tcl || exit 1; \
+	done
+	test -s $@
 
 $(ROP_SLICE_BUILD)/route.spef: $(ROP_SLICE_BUILD)/route.odb $(call stamped,flow/common/extract.tcl)
 	ROP_EXTRACT_SOURCE=route $(ROP_SLICE_OPENROAD) -log $(ROP_SLICE_BUILD)/extract_route.log flow/common/extract.tcl

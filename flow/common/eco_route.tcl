@@ -324,30 +324,28 @@ proc eco_report_nets {block report} {
   return [lsort -unique $nets]
 }
 
-# The wires of the nets in the report are removed, the nets get new guides
-# from an incremental global route, and the router runs again, at most the
-# given number of rounds. Each round writes a report of its own and copies
-# it over the given one, which then names what is left; the router's first
-# report is kept beside it (_first).
-proc eco_route_violations {block report rounds args} {
+# One round: the wires of the nets in the report are removed, the nets get
+# new guides from an incremental global route, and the router runs again.
+# The round writes a report of its own and copies it over the given one,
+# which then names what is left; before the first round the router's own
+# report is kept beside it (_first). Returns the number of nets repaired.
+proc eco_route_round {block report round args} {
   set stem [file rootname $report]
-  if {![llength [eco_report_nets $block $report]]} {
-    return
+  set nets [eco_report_nets $block $report]
+  if {![llength $nets]} {
+    return 0
   }
-  file copy -force $report ${stem}_first.rpt
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set nets [eco_report_nets $block $report]
-    if {![llength $nets]} {
-      break
-    }
-    puts "router violations round $round: wires removed from [llength $nets] nets: [lmap net $nets {$net getName}]"
-    global_route -start_incremental
-    foreach net $nets {
-      eco_clear_wire $net
-    }
-    global_route -end_incremental
-    eco_detailed_route $block 3 -output_drc ${stem}_round$round.rpt {*}$args
-    file copy -force ${stem}_round$round.rpt $report
+  if {$round == 1} {
+    file copy -force $report ${stem}_first.rpt
   }
-  puts "router violations: [llength [eco_report_nets $block $report]] nets left in $report"
+  puts "router violations round $round: wires removed from [llength $nets] nets: [lmap net $nets {$net getName}]"
+  global_route -start_incremental
+  foreach net $nets {
+    eco_clear_wire $net
+  }
+  global_route -end_incremental
+  global_connect
+  eco_detailed_route $block 3 -output_drc ${stem}_round$round.rpt {*}$args
+  file copy -force ${stem}_round$round.rpt $report
+  return [llength $nets]
 }

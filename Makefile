@@ -133,15 +133,14 @@ step_handoff             = $(SUBMAKE) handoff handoff-bad
 # Step order
 # A step waits for every step that it names. It runs only if those before
 # the bar passed, and is otherwise recorded as failed without running. The
-# top's sign-off and the checks read the slice's sign-off report whatever
-# its verdict.
+# top's sign-off reads the slice's sign-off report whatever its verdict.
 step-abstract-rop_slice:
 step-build-rop_slice:     step-abstract-rop_slice
 step-signoff-rop_slice:   step-build-rop_slice
 step-route-kewanee_rop:   step-abstract-rop_slice
 step-build-kewanee_rop:   step-build-rop_slice step-route-kewanee_rop
 step-signoff-kewanee_rop: step-build-kewanee_rop | step-signoff-rop_slice
-step-checks:              step-build-kewanee_rop | step-signoff-rop_slice
+step-checks:              step-build-kewanee_rop
 step-scan-shift:          step-build-kewanee_rop
 step-four-state:
 step-handoff:             step-build-kewanee_rop step-checks

@@ -94,14 +94,18 @@ F1   The die is 329.2 x 239.8 um (78,928 um2) for    serious   The outline was f
                                                                so the two-row slice (13,390 um2) stands with
                                                                a 75.2 um spine (78,925 um2); the die goal
                                                                stays pending.
-F2   The top's n-well item finds about 2,200         serious   One tap master (``TAPCELL_ASAP7_75t_L``) at     top sign-off ``lvs``
-     n-wells without a tap inside the slices, and              both levels. With the taps of top run 11
-     the top's database holds no master of the                 swapped to it, ``lvs`` passed all 7 items.
-     slice's tap.
-F3   ``make signoff`` runs every step in turn,       serious   Independent steps run side by side under        the one-piece run's record
-     about eight hours, longer than a working                  make, thread counts are sized for what runs
-     session.                                                  beside them, and stages are redone by the
-                                                               content of their sources.
+F2   The top's n-well item finds about 2,200         serious   One tap master (``TAPCELL_ASAP7_75t_L``) at     top sign-off ``lvs`` (top run
+     n-wells without a tap inside the slices, and              both levels. With the taps of top run 11        18 B: ``wells`` passes)
+     the top's database holds no master of the                 swapped to it, ``lvs`` passed all 7 items;
+     slice's tap.                                              the top built by the flow passes ``wells``
+                                                               (top run 18 B), so the project's stand-in
+                                                               check was retired.
+F3   ``make signoff`` runs every step in turn,       serious   Independent steps run side by side under        make signoff run 1: builds
+     about eight hours, longer than a working                  make, thread counts are sized for what runs     3 h 35 min; its sign-off
+     session.                                                  beside them, and stages are redone by the       steps did not run (open)
+                                                               content of their sources. Run 1 built both
+                                                               levels in 3 h 35 min; with the two sign-off
+                                                               runs in turn it would take about six hours.
 F4   ``TRAFFIC_HOLD`` = 6 was said to equal the      minor     Not reproduced. The enable register takes the   ``make gate-hold``,
      enable loop exactly, so one more register in              count and the status, so the hold must cover    ``make gate-hold-bad``
      the loop would close a slice's gate on an                 3 cycles. The assertion holds at 3 to 8 and

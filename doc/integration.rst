@@ -543,10 +543,11 @@ The open items of the handed-off pair are listed below with their figures.
 =========================================  ======================================================  ==========================
 Limit                                      Figure                                                  Run
 =========================================  ======================================================  ==========================
-Top not signed off, ``lvs`` ``wells``      2,236 n-wells reported without a tap inside the slice   top run 11 with slice
-                                           copies (2,216 on top runs 8 and 9), while the slice's   run 15
-                                           own run passes the item and the project's wells check
-                                           passes on the same GDS
+Top not signed off                         no whole ``signoff`` verdict of the top in the current  top run 18 B with slice
+                                           flow; its ``lvs`` ``wells`` item, which had counted     run 22 O
+                                           2,236 n-wells without a tap inside the slice copies
+                                           (top run 11), passes with one tap master at both
+                                           levels
 Die area over its goal                     78,925 um2 against at most 70,000 um2; the flatter      top run 17; slice runs
                                            outline that meets it (69,176 um2, one-row slices)      21 and 22; top runs 14
                                            did not route: 655 detailed-route violations after      to 16
@@ -554,9 +555,9 @@ Die area over its goal                     78,925 um2 against at most 70,000 um2
 Thin hold at the fast corner, top          +4.31 ps on a scan path inside the spine, in the flow,  top run 11
                                            flat timing and sign-off alike
 Thin hold at the fast corner, slice        +3.57 ps in sign-off, +3.75 ps in the flow              slice run 15
-Tightest slice port against the budgets    8.6 ps of hold margin at the slow corner, 13.7 ps at    top run 17 B with slice
+Tightest slice port against the budgets    8.6 ps of hold margin at the slow corner, 13.7 ps at    top run 18 B with slice
                                            the fast corner (20.7 and 14.9 ps on top run 11)        run 22 O
-Slice views with the ``clk`` transition    used for the repair stage of top run 17 B, whose flat   top run 17 B
+Slice views with the ``clk`` transition    used for the repair stage of top run 18 B, whose flat   top run 18 B
                                            checks pass; the gap against ideal-edge views is not
                                            measured path by path
 Top DRC sampled                            159 of 792 windows, no marker beyond the 13 stock       top runs 9, 10 and 11
@@ -565,11 +566,13 @@ Shift-mode timing inside the slices        OpenSTA passes no clock through a gat
                                            enable is held at 1, so the flow's own shift timing     run 15
                                            leaves the slice registers untimed, and the flat check
                                            holds the scan flops' enables instead (hold +4.31 ps)
-Register-file pin access                   one M4 short at a register file's pins, 24 nm from its  slice runs 14 and 15
-                                           own M4 rails, held until pass 42 of the detailed route
-                                           (slice run 12 ended with two)
-``make signoff`` in one piece              not run, since the pair was built by the stage          slice runs 14 and 15,
-                                           targets in two clones                                   top runs 10 and 11
+Register-file pin access                   one M4 short at a register file's pins, 24 nm from its  slice runs 14, 15, 22 O
+                                           own M4 rails, left by the detailed route (slice runs    and 23
+                                           22 O and 23) and cleared by a repair round in a
+                                           session of its own
+``make signoff`` in one piece              builds of both levels in 3 h 35 min; its sign-off      make signoff run 1
+                                           steps did not run, and in turn they would bring it
+                                           to about six hours
 Repair-stage faults                        repair_design stopped on top runs 9 and 11, and under   slice run 14, top runs 9
                                            jemalloc 14 of 40,183 stored wires were damaged, so     and 11
                                            the stages swap thresholds, split a net left over
@@ -579,6 +582,5 @@ Repair-stage faults                        repair_design stopped on top runs 9 a
 
 The top now places the slices' tap master in its own rows, so that its
 database holds the master of every tap in its GDS (Kewanee-ROP design review,
-finding F2). The ``wells`` row stands in the pending list until a sign-off run
-of the top passes the item. The block is not signed off until ``signoff``
-passes at both levels.
+finding F2), and the top's ``wells`` item passes on top run 18 B. The block
+is not signed off until ``signoff`` passes at both levels.

@@ -9,19 +9,15 @@ CHECKS_TOP_DB   ?= build/kewanee_rop/final.odb
 CHECKS_SLICE_DB ?= build/rop_slice/final.odb
 CHECKS_TOP_DEF  ?= build/kewanee_rop/final.def
 CHECKS_SLICE_LEF ?= build/rop_slice/views/rop_slice.lef
-CHECKS_TOP_GDS   ?= build/kewanee_rop/final.gds
-CHECKS_SLICE_GDS ?= build/rop_slice/final.gds
-CHECKS_SLICE_REPORT ?= build/signoff/rop_slice/report.json
 CHECKS_SLICE_ROUTE_DB ?= build/rop_slice/route.odb
 CHECKS_SLICE_ECO_DB   ?= build/rop_slice/eco.odb
-CHECKS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 
 # Flat timing runs are named check, mode and corner. Each loads both
 # netlists, about 180,000 cells, into one sta session of about 2.5 GB.
 CHECKS_FLAT   := flat_timing.func.slow flat_timing.shift.slow flat_timing.func.fast flat_timing.shift.fast \
                  port_budgets.func.slow port_budgets.func.fast clock_tree.func.slow clock_tree.func.fast
 CHECKS_LAYOUT := layout_targets.rop_slice layout_targets.kewanee_rop
-CHECKS_ALL    := $(CHECKS_FLAT) $(CHECKS_LAYOUT) slice_margins slice_wells latency
+CHECKS_ALL    := $(CHECKS_FLAT) $(CHECKS_LAYOUT) slice_margins latency
 
 # The SDCs set no slew limit on clock paths (set_max_transition
 # -clock_path), so no clock slew check is made here.
@@ -54,13 +50,6 @@ check-slice_margins:
 	mkdir -p $(CHECKS_LOGS)
 	set -o pipefail; python3 scripts/check_slice_margins.py --def $(CHECKS_TOP_DEF) --lef $(CHECKS_SLICE_LEF) \
 	  2>&1 | tee $(CHECKS_LOGS)/slice_margins.log
-
-# Sign-off's n-well item at the top counts no tap inside the hardened
-# slice, so this check stands in for it (signoff/pending).
-check-slice_wells:
-	mkdir -p $(CHECKS_LOGS)
-	set -o pipefail; $(CHECKS_PYTHON) scripts/check_slice_wells.py --top-gds $(CHECKS_TOP_GDS) \
-	  --slice-gds $(CHECKS_SLICE_GDS) --slice-report $(CHECKS_SLICE_REPORT) 2>&1 | tee $(CHECKS_LOGS)/slice_wells.log
 
 check-latency:
 	mkdir -p $(CHECKS_LOGS)
@@ -133,15 +122,6 @@ checks-bad:
 	! python3 scripts/check_slice_margins.py --def $(CHECKS_BAD)/margin_wire.def --lef $(CHECKS_SLICE_LEF) \
 	  > $(CHECKS_BAD)/slice_margins.log 2>&1
 	grep -q '^MISS wire inside a slice outline: .* in u_slice0 on M3' $(CHECKS_BAD)/slice_margins.log
-
-	printf '%s\n' 'import klayout.db as db' 'layout = db.Layout()' 'layout.read("$(CHECKS_TOP_GDS)")' \
-	  'cell = layout.cell("rop_slice")' \
-	  'tap = next(inst for inst in cell.each_inst() if inst.cell.name.startswith("TAPCELL"))' \
-	  'tap.delete()' 'layout.write("$(CHECKS_BAD)/tap_removed.gds")' > $(CHECKS_BAD)/tap_removed.py
-	$(CHECKS_PYTHON) $(CHECKS_BAD)/tap_removed.py
-	! $(CHECKS_PYTHON) scripts/check_slice_wells.py --top-gds $(CHECKS_BAD)/tap_removed.gds \
-	  --slice-gds $(CHECKS_SLICE_GDS) --slice-report $(CHECKS_SLICE_REPORT) > $(CHECKS_BAD)/slice_wells.log 2>&1
-	grep -q '^fail: cell rop_slice: instances differ' $(CHECKS_BAD)/slice_wells.log
 
 	cp rtl/*.sv $(CHECKS_BAD)/rtl/
 	perl -0pi -e 's/(  rop_spine u_spine \()/  logic [4:0][546:0] late_shd;\n  always_ff \@(posedge clk) late_shd <= {late_shd[3:0], {shd_valid, shd_qx, shd_qy, shd_seq, shd_mask, shd_color}};\n\n$$1/;' \

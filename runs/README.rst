@@ -53,6 +53,9 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 22O  7ea4515     route     -44.97    -11,757   6.19      0         2      --
 22O  7ea4515     eco       +11.08    0         6.74      0         2      7,545
 22O  7ea4515     eco       +11.11    0         6.67      0         0      7,545
+23   d775d9b     grt       -2.57     -2.57     5.36      0         --     --
+23   d775d9b     route     -44.97    -11,757   6.19      0         2      --
+23   d775d9b     eco       +11.08    0         6.74      0         2      7,545
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 6 were made on 2026-12-24, and later runs on 2026-12-25. From
@@ -102,7 +105,11 @@ overflowed the stage's first global route, and then rebuilds the two-row
 slice of run 15 with the flow of commit 7ea4515 (O); its grt row is read
 partly on routes that miss moved cells' pins (EST-0026), as run 21's, and
 its second eco row is read after its one short was routed again, in
-sign-off (SIGNOFF PASS) (``slice_22_hotspot_relief.rst``).
+sign-off (SIGNOFF PASS) (``slice_22_hotspot_relief.rst``). Run 23 is the
+slice of make signoff run 1, built by make from a fresh clone; every stage
+figure equals run 22 O's, and its two repair rounds inside the route stage's
+session left the short (``make_signoff_01.rst``). Slice run 22 O then passed a
+release run of ``signoff`` (SIGNOFF PASS, 29 checks) in that record.
 
 2. Top level
 ------------
@@ -144,6 +151,11 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 17   5458e72     eco       +26.98    0         3.90      0         0      --
 17B  5458e72     route     --        --        --        --        0      --
 17B  5458e72     eco       +19.38    0         5.40      0         0      --
+18   d775d9b     place     +5.19     0         -2.37     --        --     --
+18   d775d9b     grt       +2.78     0         9.56      0         --     --
+18   d775d9b     route     --        --        --        --        0      --
+18   d775d9b     eco       +19.38    0         5.40      0         0      --
+18B  d775d9b     eco       +19.38    0         5.40      0         0      --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 3 were made on 2026-12-24, runs 4 to 6 on 2026-12-25. Hold is
@@ -194,3 +206,9 @@ row the end of the route stage's global routing, and its eco row the top
 repaired on the routed slice views; 17B is the same on the abstract with
 the clock-tree stage's wire RC, whose pair passes the flat checks
 (``top_17_two_row_outline.rst``).
+Run 18 is the top of make signoff run 1, built by make from a fresh clone
+on the clock-tree abstract of slice run 23 and repaired on its routed views
+(``make_signoff_01.rst``); its place row is read with an ideal clock and
+without the placement probe. 18B is its repair, final and stream-out stages
+run again by make on slice run 22 O's routed views, the pair that went to
+sign-off.

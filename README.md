@@ -8,9 +8,9 @@ order, and on a flush box-resolves the tile to the color cache at 128 bits
 per cycle. The top `kewanee_rop` holds a soft spine and four mirrored copies
 of the hardened partition `rop_slice`, each with eight register-file macros.
 
-<img src="doc/img/kewanee_rop_place.png" width="450" alt="Placed kewanee_rop, top run 17">
+<img src="doc/img/kewanee_rop_final.png" width="450" alt="Routed kewanee_rop, top run 18 B">
 
-The placed top (top run 17, `make picture-place-top`): the four slices as
+The routed top (top run 18 B, `make picture-top`): the four slices as
 abstracts beside a 75.2 um spine, the south strip along the bottom edge.
 
 ## Status
@@ -23,27 +23,34 @@ its goal of at most 70,000 um2, which stays open in `signoff/pending`: the
 slice of the outline that meets it (one row of four facing register-file
 pairs, 98.3 um tall) did not route (slice runs 21 and 22).
 
-- Slice: rebuilt with the current flow and routed (slice run 22, variant
-  O); a whole `signoff --record` run passed (SIGNOFF PASS: setup
-  +11.11 ps, hold +6.67 ps, IR drop 0.42%) after the one short that its
-  detailed route left at a register-file pin was routed again, as the
-  route stage now does.
-- Top: placed, given its tree and routed (0 violations) on that slice's
-  clock-tree abstract and repaired on its routed views (top run 17,
-  variant B: setup +19.38 ps, hold +5.40 ps); with slice run 22 O every
-  flat check passes (func SS setup +11.11 ps, FF hold +5.40 ps, insertion
-  435.5 ps, skew 51.7 ps, all ports within budget). Not signed off.
-- `make signoff` has not run in one piece.
+- Slice: a release run (`signoff run --release`) passed on slice run 22
+  O (SIGNOFF PASS, 29 checks: setup +11.11 ps, hold +6.67 ps, IR drop
+  0.42%, record within 2%), the same build as make signoff run 1's slice
+  with the one short that its detailed route leaves at a register-file pin
+  routed again in a session of its own, as the route stage now does
+  (`runs/make_signoff_01.rst`).
+- Top: built by make signoff run 1 (top run 18: placed, given its tree
+  and routed with 0 violations on the slice's clock-tree abstract) and
+  repaired by make on slice run 22 O's routed views (top run 18 B: setup
+  +19.38 ps, hold +5.40 ps); on that pair every project check passes
+  (func SS setup +11.11 ps, FF hold +5.40 ps, insertion 435.5 ps, skew
+  51.7 ps, all ports within budget). Not signed off.
+- `make signoff` ran once from a fresh clone (make signoff run 1, commit
+  d775d9b): both levels built to GDS and views in 3 h 35 min, the flat
+  timing, budget and clock-tree checks passed, scan shift and the four-state runs passed, but both
+  sign-off steps stopped on an argument that `signoff` refuses
+  (`--record` beside `--release`), so that run has no sign-off verdict and
+  no hand-off; its slice kept the short (the route stage's repair rounds
+  then ran inside its own session, and now run in sessions of their own).
 
-The last signed pair is slice run 15 (SIGNOFF PASS) and top run 11 (SIGNOFF
-OPEN on the n-well item of `lvs` only, which passed on a copy with one tap
-master at both levels, as the flow now builds), in the same outline. Open
-items with their figures and what was tried stand in `signoff/pending`.
+Open items with their figures and what was tried stand in
+`signoff/pending`.
 
 ## Targets
 
 The latest figure of each target of the specification, with the run that
-made it (records and run table in `runs/`). No release run exists yet.
+made it (records and run table in `runs/`). Release runs: the slice's only
+(slice run 22 O, SIGNOFF PASS).
 Timing through the register files rests on their typical-only model.
 
 | Target | Specification | Latest figure | Run |
@@ -59,24 +66,24 @@ Timing through the register files rests on their typical-only model.
 | Gate-level simulation, slice | every run passes | 24 of 24 | sign-off, slice run 13 |
 | Slice cells | about 24,000 (estimate) | 39,309 routed, `PARK_DEPTH` = 32 | slice run 15 |
 | Spine cells | about 15,000 (estimate) | 15,983 placed | top run 5 |
-| Slice setup, hold | not negative | +11.11 ps, +6.67 ps (sign-off) | slice run 22 O |
-| Top setup, hold | not negative | +19.38, +5.40 ps (flow; not signed off); +14.04, +4.31 ps (top run 11) | top runs 17 B, 11 |
-| Flat timing, both levels | not negative | +11.11 ps setup (SS), +5.40 ps hold (FF) | `make checks` flat checks, top run 17 B with slice run 22 O |
-| Slice budgets, four contexts | within budget | all 1,156 ports (tightest hold margin 8.6 ps) | `make checks`, top run 17 B |
-| Insertion delay, skew | at most 600 ps, 100 ps | 435.5 ps, 51.7 ps | `make checks`, top run 17 B |
-| SLVT share | at most 32% | 7.5% slice, 6.7% block | `make checks`, top run 11 |
-| Scan chains, shift | at most 500 flops; every chain shifts | 412 / 489; 12 + 56 chains pass | `make scan-shift`, slice run 15, top run 11 |
-| Starting utilization | 54% | 53.91% | slice run 15 |
+| Slice setup, hold | not negative | +11.11 ps, +6.67 ps (release run) | slice run 22 O |
+| Top setup, hold | not negative | +19.38, +5.40 ps (flow) | top runs 18 B, 18 (make signoff run 1) |
+| Flat timing, both levels | not negative | +11.11 ps setup (SS), +5.40 ps hold (FF) | `make checks`, top run 18 B with slice run 22 O |
+| Slice budgets, four contexts | within budget | all 1,156 ports (tightest hold margin 8.6 ps) | `make checks`, top run 18 B |
+| Insertion delay, skew | at most 600 ps, 100 ps | 435.5 ps, 51.7 ps | `make checks`, top run 18 B |
+| SLVT share | at most 32% | 7.6% slice, 6.8% block | `make checks`, make signoff run 1 |
+| Scan chains, shift | at most 500 flops; every chain shifts | 412 / 489; 12 + 56 chains pass | `make scan-shift`, make signoff run 1 |
+| Starting utilization | 54% | 53.91% | `make checks`, make signoff run 1 |
 | Channel between slices | at most 10 um | 6.50 um | top runs 17, 11 |
 | Die aspect | about 1.4:1 | 1.37:1 | top runs 17, 11 |
 | Die area | at most 70,000 um2 (goal) | 78,925 um2 (open); 69,176 um2 with one-row slices, which did not route | top runs 17, 14 |
 | Slice outline area | at most 14,000 um2 (goal) | 13,390 um2 | slice run 22 O |
-| Top wires in slice outlines, M1 to M5 | none | 0 | `scripts/check_slice_margins.py`, top run 11 |
+| Top wires in slice outlines, M1 to M5 | none | 0 | `make checks` (`scripts/check_slice_margins.py`), make signoff run 1 |
 | Write latency | at most 10 cycles | 6 cycles | `make check-latency` |
 | Static IR drop | 0.5% slice, 2.5% top | 0.42%, 2.13% | sign-off, slice run 22 O, top run 11 |
-| Router violations, DRC | none | 0, 0 | slice run 22 O (after the reroute round), top run 11 |
-| Sign-off | SIGNOFF PASS | slice PASS (run 22 O, `--record`); top not run on the current flow (top run 11: OPEN on `lvs` wells) | whole `signoff` runs, 2026-12-27 and 2026-12-26 |
-| `make signoff` | at most 5 h, one piece | not run in one piece | -- |
+| Router violations, DRC | none | 0, 0 | slice run 22 O (release run, its short routed again); top run 18 router 0, DRC top run 11 |
+| Sign-off | SIGNOFF PASS | slice PASS (run 22 O, release run); top: no verdict in the current flow yet | `signoff run --release`, 2026-12-28 |
+| `make signoff` | at most 5 h, one piece | builds 3 h 35 min, sign-off steps not run (about 6 h with them) | make signoff run 1, d775d9b |
 
 The slice is above its cell estimate with its sizing parameter at the bottom
 of its range (`PARK_DEPTH` = 32); no function was cut or padded to move it.
@@ -85,8 +92,12 @@ of its range (`PARK_DEPTH` = 32); no function was cut or padded to move it.
 
 - The top is not signed off in the committed flow (above), and the die
   area goal is missed (78,925 um2 against 70,000 um2).
+- `make signoff` has not yet run in one piece with its sign-off steps; by
+  make signoff run 1's times it would take about six hours, over the
+  5-hour target. The route stage's repair loop as committed ran on that
+  run's routed database, not yet inside a whole route stage.
 - `runs/signoff.csv` holds slice run 22 O's figures (`--record`) and top
-  run 9's; the top has had no `--record` run since.
+  run 9's.
 - Four mutants survive, each invisible at the ports (`make mutants`).
 - In shift mode OpenSTA passes no clock through an ICG held transparent,
   so the flow's shift timing leaves slice registers untimed; the flat check

@@ -543,11 +543,11 @@ The open items of the handed-off pair are listed below with their figures.
 =========================================  ======================================================  ==========================
 Limit                                      Figure                                                  Run
 =========================================  ======================================================  ==========================
-Top not signed off                         no whole ``signoff`` verdict of the top in the current  top run 18 B with slice
-                                           flow; its ``lvs`` ``wells`` item, which had counted     run 22 O
-                                           2,236 n-wells without a tap inside the slice copies
-                                           (top run 11), passes with one tap master at both
-                                           levels
+Top not signed off                         SIGNOFF FAIL, 27 passed: ``lvs`` on its stale pending   top run 18 B with slice
+                                           row only and ``goals`` (die area); its ``wells`` item,  run 22 O
+                                           which had counted 2,236 n-wells without a tap inside
+                                           the slice copies (top run 11), passes with one tap
+                                           master at both levels
 Die area over its goal                     78,925 um2 against at most 70,000 um2; the flatter      top run 17; slice runs
                                            outline that meets it (69,176 um2, one-row slices)      21 and 22; top runs 14
                                            did not route: 655 detailed-route violations after      to 16
@@ -570,7 +570,7 @@ Register-file pin access                   one M4 short at a register file's pin
                                            own M4 rails, left by the detailed route (slice runs    and 23
                                            22 O and 23) and cleared by a repair round in a
                                            session of its own
-``make signoff`` in one piece              builds of both levels in 3 h 35 min; its sign-off      make signoff run 1
+``make signoff`` in one piece              builds of both levels in 3 h 35 min; its sign-off       make signoff run 1
                                            steps did not run, and in turn they would bring it
                                            to about six hours
 Repair-stage faults                        repair_design stopped on top runs 9 and 11, and under   slice run 14, top runs 9

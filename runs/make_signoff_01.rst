@@ -135,15 +135,24 @@ commit d775d9b:
   67.5 mW, 0 router violations, 0 DRC, lvs 7 of 7 (wells included),
   record 17 of 17 within 2% of ``runs/signoff.csv``.
 - ``signoff run signoff/kewanee_rop.toml --record`` on top run 18 B with
-  that slice, from 01:26 with six jobs. Of the checks that had ended by
-  02:00, all passed but ``lvs``, whose only failing item is ``pending/wells``:
-  the ``wells`` item itself passed, so the pending row
-  ``kewanee_rop:lvs:wells`` was removed and the project's stand-in check
-  (``check_slice_wells.py``) retired from ``make checks``.
+  that slice, 01:26 to 02:41 with six jobs: **SIGNOFF FAIL kewanee_rop: 27
+  passed; failed: lvs; open: goals** (record written, not compared). The
+  one failing ``lvs`` item is ``pending/wells``: the ``wells`` item itself
+  passed, so the pending row ``kewanee_rop:lvs:wells`` was removed and the
+  project's stand-in check (``check_slice_wells.py``) retired from ``make
+  checks``. ``goals`` is the die area (pending). Setup +14.78 ps (func SS),
+  hold +5.40 ps (func FF), IR drop 2.13%, power 281.3 mW, 0 router
+  violations, 0 DRC beyond the stock markers, levels passed on the slice's
+  release run. ``runs/signoff.csv`` holds these top figures now.
 - ``make checks`` on that pair (from 01:26, one check at a time): the
   same figures as top run 17 B with slice run 22 O; func SS setup
   +11.11 ps, hold +22.80 ps; FF hold +5.40 ps; tightest port hold margin
-  8.6 ps (SS) and 13.7 ps (FF); insertion 435.5 ps, skew 51.7 ps.
+  8.6 ps (SS) and 13.7 ps (FF); insertion 435.5 ps, skew 51.7 ps; every
+  check passed, the wells check as well, and ``checks-bad`` saw each fail.
+- ``make handoff handoff-bad`` on that pair (02:24 to 02:41): every
+  read-back passed (views, timing of both levels, GDS, pin order, results)
+  and every hand-off check failed on its broken input. The hand-off folder
+  was written by a run outside ``make signoff``, so it is not the release's.
 
 Wall time. The builds took 3 h 35 min. The two sign-off runs take about
 45 min (slice) and about 1 h 45 min (top, from earlier runs), and the top's

@@ -34,7 +34,10 @@ pairs, 98.3 um tall) did not route (slice runs 21 and 22).
   repaired by make on slice run 22 O's routed views (top run 18 B: setup
   +19.38 ps, hold +5.40 ps); on that pair every project check passes
   (func SS setup +11.11 ps, FF hold +5.40 ps, insertion 435.5 ps, skew
-  51.7 ps, all ports within budget). Not signed off.
+  51.7 ps, all ports within budget). A whole `signoff --record` run on it
+  gave SIGNOFF FAIL with 27 checks passed: `lvs` failed only on the
+  now-removed pending row of its `wells` item (which passed), and `goals`
+  stays open on the die area. Not signed off.
 - `make signoff` ran once from a fresh clone (make signoff run 1, commit
   d775d9b): both levels built to GDS and views in 3 h 35 min, the flat
   timing, budget and clock-tree checks passed, scan shift and the four-state runs passed, but both
@@ -67,7 +70,7 @@ Timing through the register files rests on their typical-only model.
 | Slice cells | about 24,000 (estimate) | 39,309 routed, `PARK_DEPTH` = 32 | slice run 15 |
 | Spine cells | about 15,000 (estimate) | 15,983 placed | top run 5 |
 | Slice setup, hold | not negative | +11.11 ps, +6.67 ps (release run) | slice run 22 O |
-| Top setup, hold | not negative | +19.38, +5.40 ps (flow) | top runs 18 B, 18 (make signoff run 1) |
+| Top setup, hold | not negative | +14.78 ps, +5.40 ps (sign-off); +19.38, +5.40 ps (flow) | top run 18 B (make signoff run 1's top) |
 | Flat timing, both levels | not negative | +11.11 ps setup (SS), +5.40 ps hold (FF) | `make checks`, top run 18 B with slice run 22 O |
 | Slice budgets, four contexts | within budget | all 1,156 ports (tightest hold margin 8.6 ps) | `make checks`, top run 18 B |
 | Insertion delay, skew | at most 600 ps, 100 ps | 435.5 ps, 51.7 ps | `make checks`, top run 18 B |
@@ -80,9 +83,9 @@ Timing through the register files rests on their typical-only model.
 | Slice outline area | at most 14,000 um2 (goal) | 13,390 um2 | slice run 22 O |
 | Top wires in slice outlines, M1 to M5 | none | 0 | `make checks` (`scripts/check_slice_margins.py`), make signoff run 1 |
 | Write latency | at most 10 cycles | 6 cycles | `make check-latency` |
-| Static IR drop | 0.5% slice, 2.5% top | 0.42%, 2.13% | sign-off, slice run 22 O, top run 11 |
-| Router violations, DRC | none | 0, 0 | slice run 22 O (release run, its short routed again); top run 18 router 0, DRC top run 11 |
-| Sign-off | SIGNOFF PASS | slice PASS (run 22 O, release run); top: no verdict in the current flow yet | `signoff run --release`, 2026-12-28 |
+| Static IR drop | 0.5% slice, 2.5% top | 0.42%, 2.13% | sign-off, slice run 22 O, top run 18 B |
+| Router violations, DRC | none | 0, 0 | slice run 22 O (release run, its short routed again); top run 18 B (sign-off) |
+| Sign-off | SIGNOFF PASS | slice PASS (run 22 O, release run); top FAIL: 27 passed, `lvs` on a stale pending row (removed since), `goals` open (die area) | `signoff run`, 2026-12-28; top run 18 B `--record` |
 | `make signoff` | at most 5 h, one piece | builds 3 h 35 min, sign-off steps not run (about 6 h with them) | make signoff run 1, d775d9b |
 
 The slice is above its cell estimate with its sizing parameter at the bottom
@@ -96,8 +99,8 @@ of its range (`PARK_DEPTH` = 32); no function was cut or padded to move it.
   make signoff run 1's times it would take about six hours, over the
   5-hour target. The route stage's repair loop as committed ran on that
   run's routed database, not yet inside a whole route stage.
-- `runs/signoff.csv` holds slice run 22 O's figures (`--record`) and top
-  run 9's.
+- `runs/signoff.csv` holds slice run 22 O's figures and top run 18 B's
+  (`--record`).
 - Four mutants survive, each invisible at the ports (`make mutants`).
 - In shift mode OpenSTA passes no clock through an ICG held transparent,
   so the flow's shift timing leaves slice registers untimed; the flat check

@@ -50,6 +50,12 @@ if {[llength $typical_only]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The slice's timing views give its input pins no transition limit, so the
+# kit's limit (320 ps) is set on the whole design and every repair stage of
+# the top sees it at the slice pins too. Without it a 320 um unbuffered top
+# net reached a slice's scan input at 1,142 ps (top run 21).
+set_max_transition 320 [current_design]
+
 # ----------------------------------------------------------------------------
 # Rasterizer (clk)
 # ----------------------------------------------------------------------------

@@ -397,13 +397,15 @@ A core-side access meets a core reset when ``rst_n`` is low at any time from 4
 effect, returns read data 0 and sets ERROR.RESET_ACCESS. An access with
 ``rst_n`` high over that whole interval completes normally. An access can
 take either outcome, and ``apb_pslverr`` tells which, when ``rst_n`` rises
-less than 1 ``apb_clk`` cycle after the start of that interval or falls after
-its setup phase has begun.
+within 1 ``apb_clk`` cycle of the start of that interval, before or after it,
+or falls after its setup phase has begun.
 A counter read returns a value that the counter held during the access.
 
 In the first 4 ``apb_clk`` cycles after ``apb_rst_n`` rises, an access is
 held with ``apb_pready`` at 0 until the register file has left reset, and
-then completes as above.
+then completes as above. An access held in this way can also take either
+outcome when ``rst_n`` rose less than 4 ``apb_clk`` cycles before its setup
+phase.
 
 8 Collisions
 ============
@@ -545,16 +547,16 @@ crossing by an APB reset takes effect once or not at all.
 The cases below cover a reset in the middle of a crossing or a credit
 exchange.
 
-======================================================  ==========================================================
-Case                                                    Outcome
-======================================================  ==========================================================
-``rst_n`` falls during a CMD write or counter read       the access completes with ``apb_pslverr`` 1 and no effect, or normally if the core took it before the reset (section 7.3)
-``rst_n`` falls during the reload                        the reload starts again after the reset
-``apb_rst_n`` falls during the reload                    the reload waits and takes the reset values
-``apb_rst_n`` falls during a CMD write                   the command takes effect once or not at all
-``rst_n`` falls with color cache credits outstanding      the credits are void, and ``COL_CREDITS`` are held after
-``rst_n`` falls with slice credits outstanding            spine and slices are reset together, credits start full
-======================================================  ==========================================================
+========================================================================  ==========================================================
+Case                                                                      Outcome
+========================================================================  ==========================================================
+``rst_n`` falls during a CMD write or counter read                        the access completes with ``apb_pslverr`` 1 and no effect, or normally if the core took it before the reset (section 7.3)
+``rst_n`` falls during the reload                                         the reload starts again after the reset
+``apb_rst_n`` falls less than 23 ``clk`` cycles after ``rst_n`` rises     the reload waits and takes the reset values. A later fall can leave the core with the values that the reload read (section 9.3)
+``apb_rst_n`` falls during a CMD write                                    the command takes effect once or not at all
+``rst_n`` falls with color cache credits outstanding                      the credits are void, and ``COL_CREDITS`` are held after
+``rst_n`` falls with slice credits outstanding                            spine and slices are reset together, credits start full
+========================================================================  ==========================================================
 
 10 Clock gating and test mode
 =============================

@@ -147,11 +147,19 @@ from   = ["apb_rst_n"]
 to     = ["u_spine.u_apb.apb_prdata", "u_spine.u_apb.apb_pready", "u_spine.u_apb.apb_pslverr"]
 reason = "the raw APB reset blocks every answer, because the master abandons its transfer when the pin falls, three edges before the synchronized reset arrives"
 
+# Bound of the entry below: after rst_n rises, the core leaves reset at the
+# fifth clk edge at the earliest (three synchronizer stages, the spine's
+# reset register and in_reset), and the register file raises its first push
+# at the fifth apb_clk edge after that at the earliest (two synchronizer
+# stages, two hold edges and the request register), so 24 ns after the rise
+# at the earliest. The SDC bounds the pin's path to the request register at
+# 1 ns, so a fall less than 23 clk cycles after the rise blocks the push at
+# every phase of the two clocks.
 [[crossing]]
 scheme = "other"
 from   = ["apb_rst_n"]
 to     = ["u_spine.u_apb.request"]
-reason = "the raw APB reset blocks a configuration push in the edges before the synchronized reset arrives, so that the core never reloads values that the APB reset is about to clear (Kewanee-ROP interface, section 9.4)"
+reason = "the raw APB reset blocks a configuration push in the edges before the synchronized reset arrives, so that an APB reset falling less than 23 clk cycles after rst_n rises makes the reload wait and take the reset values (Kewanee-ROP interface, section 9.4)"
 
 # ----------------------------------------------------------------------------
 # Power

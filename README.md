@@ -109,9 +109,6 @@ of its range (`PARK_DEPTH` = 32); no function was cut or padded to move it.
 
 ## Open
 
-- A configuration push raised less than about 3 clk cycles before
-  `apb_rst_n` falls can still be taken as the reload with the values from
-  before the APB reset.
 - The directed tests judge a refused CLEAR by timing only (no second clear
   pass), reach the either-outcome window of a core-side access only in a step
   with `rst_n` alone, and check the 32 held pairs as all taken with no stall

@@ -131,7 +131,8 @@ overflowed, and run 26 the slice of make signoff run 4 (commit 1a612b5),
 read at the end of its stages as before (``make_signoff_03.rst``). 26B and
 26C add the slew stage to run 26's repaired database (one round, and up to
 three rounds) and are read at the end of the final stage; 26C passed
-sign-off (SIGNOFF PASS, 28 checks).
+sign-off (SIGNOFF PASS, 28 checks) and a release run (SIGNOFF PASS, 29
+checks, ``top_22_slice_pin_slew.rst``).
 
 2. Top level
 ------------
@@ -189,6 +190,10 @@ Run  RTL taken   Stage     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 21   1a612b5     cts       +2.58     0         7.12      --        --     --
 21   1a612b5     route     +9.31     0         8.52      0         0      --
 21   1a612b5     eco       +10.55    0         4.54      0         0      --
+22   44537d0     place     +1.92     0         -3.40     --        --     --
+22   44537d0     cts       +4.83     0         8.56      --        --     --
+22   44537d0     route     +6.03     0         10.20     0         0      --
+22   44537d0     eco       +29.47    0         3.09      0         0      --
 ===  ==========  ========  ========  ========  ========  ========  =====  =========
 
 Runs 1 to 3 were made on 2026-12-24, runs 4 to 6 on 2026-12-25. Hold is
@@ -251,4 +256,7 @@ stage. Run 20 is the top of make signoff run 3, routed on the clock-tree
 abstract of slice run 25 and not taken further, since that slice did not
 route. Run 21 is the top of make signoff run 4, routed on the clock-tree
 abstract of slice run 26 and repaired on its routed views, read the same
-way as run 19 (``make_signoff_03.rst``).
+way as run 19 (``make_signoff_03.rst``). Run 22 is run 21 rebuilt by make
+from its floorplan on with the kit's transition limit set on the whole
+design, so that the repair stages see it at the slice's input pins, on
+the same slice views, read the same way (``top_22_slice_pin_slew.rst``).

@@ -2,19 +2,19 @@ name,figure,value
 kewanee_rop,bench_flush_cycles,256
 kewanee_rop,bench_samples_per_cycle,16
 kewanee_rop,bench_tile_samples_per_cycle,7.83
-kewanee_rop,cell_area_um2,2791.81
+kewanee_rop,cell_area_um2,2824.85
 kewanee_rop,core_area_um2,77700.9
 kewanee_rop,die_area_um2,78925.2
-kewanee_rop,excepted_endpoints,592
+kewanee_rop,excepted_endpoints,596
 kewanee_rop,exceptions,14
-kewanee_rop,hold_slack_ns,0.005404
+kewanee_rop,hold_slack_ns,0.003087
 kewanee_rop,max_delays_ns,1
 kewanee_rop,period_ns,1
-kewanee_rop,power_mw,281.263
-kewanee_rop,setup_slack_ns,0.014781
-kewanee_rop,synth_cells,14418
+kewanee_rop,power_mw,282.403
+kewanee_rop,setup_slack_ns,0.026589
+kewanee_rop,synth_cells,14383
 kewanee_rop,timed_endpoints,16536
-kewanee_rop,wire_length_um,303725
+kewanee_rop,wire_length_um,303681
 rop_slice,bench_flush_cycles,256
 rop_slice,bench_samples_per_cycle,16
 rop_slice,bench_tile_samples_per_cycle,7.83

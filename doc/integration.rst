@@ -13,19 +13,15 @@ The ports and their rules are given in the Kewanee-ROP interface document, and
 the clock tree and floorplan in the Kewanee-ROP specification, sections 7
 and 8.
 
-The handed-off pair is top run 18 B with slice run 22 O, both built in the
-outline of section 2, a slice of 123.984 x 108.000 um in a die of 329.184 x
-239.760 um, which the flow builds again after the flatter outline of the
-die-area goal did not route (section 9). The slice is signed off in slice run
-22 O (release run, SIGNOFF PASS). The top is not signed off. Its sign-off run
-on that pair ended SIGNOFF FAIL with 27 checks passed, failing ``lvs`` only on
-a pending row since removed and leaving ``goals`` open on the die area. Each
-figure in these notes names the run that made it, and figures of slice run 15
-and top run 11 are of earlier builds of the same outline. The pair was built
-from the RTL before commit 823a44b, which makes appends at once and takes the
-reload after a core reset. The slice of the current RTL is signed off (slice
-run 26 C), and the top built on it (top run 21) misses the flat check on one
-scan input (section 9).
+The handed-off pair is top run 22 with slice run 26 C, both built from the
+current RTL in the outline of section 2, a slice of 124.416 x 108.000 um in a
+die of 329.184 x 239.760 um, which the flow builds again after the flatter
+outline of the die-area goal did not route (section 9). The slice is signed
+off in slice run 26 C (SIGNOFF PASS, also as a release run). The top is not
+signed off: its sign-off run on that pair ended SIGNOFF OPEN with 28 checks
+passed, the die-area goal alone open. Each figure in these notes names the
+run that made it, and figures of slice run 15 and top run 11 are of earlier
+builds of the same outline.
 
 1.1 Hand-off folder
 -------------------
@@ -327,9 +323,9 @@ puts the slice's registers later than the views give, and the views' hold
 constraints on the slice inputs become too small. In top run 10 one buffer
 drove two slices with 139 ps of slew at the pins (fast corner), and flat
 timing put the slice registers 16 ps later than the views did. Top run 11 was
-built and checked on views written with an ideal edge at ``clk``. Top run 18 B
-was built on the views with these transitions, and its transitions at the
-slice pins were not recorded.
+built and checked on views written with an ideal edge at ``clk``. Top runs 18 B
+and 22 were built on the views with these transitions, and their transitions
+at the slice pins were not recorded.
 
 4.3 Insertion delay and skew
 ----------------------------
@@ -347,13 +343,13 @@ Top tree, corner pin to slice ``clk``    300 ps    216.7 to 218.1 ps   final dat
                                                                        slice run 15
 Slice clock gate and tree                200 ps    164.7 to 223.5 ps   slow timing view of slice run 15
 Margin                                   100 ps
-Insertion delay, every sink              600 ps    435.5 ps            ``make checks``, top run 18 B with slice run 22 O
-Skew over all sinks of both levels       100 ps    51.7 ps             ``make checks``, top run 18 B with slice run 22 O
+Insertion delay, every sink              600 ps    431.3 ps            ``make checks``, top run 22 with slice run 26 C
+Skew over all sinks of both levels       100 ps    46.6 ps             ``make checks``, top run 22 with slice run 26 C
 =======================================  ========  ==================  =============================================
 
 The slice's latest sinks exceed its share by up to 23.5 ps, but the top's tree
 stays about 82 ps inside its own (top run 11 with slice run 15). The insertion
-delay of the handed-off pair is 164.5 ps under the limit. The worst sink is a register-file write clock in ``u_slice1``. The flat
+delay of the handed-off pair is 168.7 ps under the limit. The worst sink is a register-file write clock in ``u_slice0``. The flat
 clock check of top run 11 with slice run 15 gave the figures below at both
 corners.
 
@@ -510,15 +506,15 @@ below.
 =======  ======  ======================================  ================================
 Level    Share   Measured                                Run
 =======  ======  ======================================  ================================
-slice    0.5%    0.42% on the worse rail                 slice run 22 O (release run)
-top      2.5%    2.13% on the worse rail                 top run 18 B with slice run 22 O
+slice    0.5%    0.45% on the worse rail                 slice run 26 C (release run)
+top      2.5%    2.10% on the worse rail                 top run 22 with slice run 26 C
 =======  ======  ======================================  ================================
 
 The shares count from the bumps, so any drop in the package or the chip's grid
 above them comes on top of the 3%. The analysis takes the macro powers of the
 requirements, 1.5 mW for each 128x64 and 1.0 mW for each 64x64 register file
 at 1.0 GHz (11 mW a slice, 44 mW in all). Sign-off's power figure for the
-whole block was 281.3 mW in top run 18 B with slice run 22 O.
+whole block was 282.4 mW in top run 22 with slice run 26 C.
 
 8 Estimates on the register-file model
 ======================================
@@ -546,26 +542,20 @@ The open items of the handed-off pair are listed below with their figures.
 =========================================  ======================================================  ==========================
 Limit                                      Figure                                                  Run
 =========================================  ======================================================  ==========================
-Top not signed off                         SIGNOFF FAIL, 27 passed: ``lvs`` on its stale pending   top run 18 B with slice
-                                           row only and ``goals`` (die area); its ``wells`` item,  run 22 O
-                                           which had counted 2,236 n-wells without a tap inside
-                                           the slice copies (top run 11), passes with one tap
-                                           master at both levels
-Layout of the current RTL                  slice signed off (SIGNOFF PASS, setup +4.86 ps,         slice run 26 C, top run
-                                           hold +1.45 ps); flat check at SS -94.86 ps from         21
-                                           ``scan_in[42]`` into slice 3, whose 320 um top net
-                                           reaches the slice pin at 1,142 ps of slew; no top
-                                           sign-off or hand-off of this pair
+Top not signed off                         SIGNOFF OPEN, 28 passed, ``goals`` (die area) alone     top run 22 with slice
+                                           open; its ``wells`` item, which had counted 2,236       run 26 C
+                                           n-wells without a tap inside the slice copies (top run
+                                           11), passes with one tap master at both levels
 Die area over its goal                     78,925 um2 against at most 70,000 um2; the flatter      top run 17; slice runs
                                            outline that meets it (69,176 um2, one-row slices)      21 and 22; top runs 14
                                            did not route: 655 detailed-route violations after      to 16
                                            thirteen passes in its slice
-Thin hold at the fast corner, top          +4.31 ps on a scan path inside the spine, in the flow,  top run 11
-                                           flat timing and sign-off alike
-Thin hold at the fast corner, slice        +3.57 ps in sign-off, +3.75 ps in the flow              slice run 15
-Tightest slice port against the budgets    8.6 ps of hold margin at the slow corner, 13.7 ps at    top run 18 B with slice
-                                           the fast corner (20.7 and 14.9 ps on top run 11)        run 22 O
-Slice views with the ``clk`` transition    used for the repair stage of top run 18 B, whose flat   top run 18 B
+Thin hold, top                             +3.09 ps in sign-off and in the flow                    top run 22
+Thin hold, slice                           +1.45 ps in sign-off, in the flow and in flat timing    slice run 26 C, top run
+                                           at the fast corner                                      22
+Tightest slice port against the budgets    13.1 ps of hold margin at the slow corner, 14.3 ps at   top run 22 with slice
+                                           the fast corner                                         run 26 C
+Slice views with the ``clk`` transition    used for the repair stage of top run 22, whose flat     top run 22
                                            checks pass; the gap against ideal-edge views is not
                                            measured path by path
 Top DRC sampled                            159 of 792 windows, no marker beyond the 13 stock       top runs 9, 10 and 11
@@ -590,5 +580,5 @@ Repair-stage faults                        repair_design stopped on top runs 9 a
 
 The top now places the slices' tap master in its own rows, so that its
 database holds the master of every tap in its GDS (Kewanee-ROP design review,
-finding F2), and the top's ``wells`` item passes on top run 18 B. The block
+finding F2), and the top's ``wells`` item passes on top run 22. The block
 is not signed off until ``signoff`` passes at both levels.

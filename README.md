@@ -8,9 +8,9 @@ order, and on a flush box-resolves the tile to the color cache at 128 bits
 per cycle. The top `kewanee_rop` holds a soft spine and four mirrored copies
 of the hardened partition `rop_slice`, each with eight register-file macros.
 
-<img src="doc/img/kewanee_rop_final.png" width="450" alt="Routed kewanee_rop, top run 21">
+<img src="doc/img/kewanee_rop_final.png" width="450" alt="Routed kewanee_rop, top run 22">
 
-The routed top (top run 21, `make picture-top`): the four slices as
+The routed top (top run 22, `make picture-top`): the four slices as
 abstracts beside a 75.2 um spine, the south strip along the bottom edge.
 
 ## Status
@@ -22,14 +22,18 @@ and a core-side access just after an APB reset is decided on a valid view of
 the core reset. Commits 4345e4b and 1a612b5 compute the append's own-return
 hold and the frees of the commit cycle for both candidates in parallel, so
 that an append into a list whose head slot is just freed is made at once.
-The current RTL was laid out by make signoff run 4
-(`runs/make_signoff_03.rst`). Its slice, with the slew stage of commit 7dc958e (slice run 26 C), is
-signed off: SIGNOFF PASS, 28 checks, setup +4.86 ps, hold +1.45 ps, IR
-drop 0.45%, 67.78 mW (`signoff run --record`). The top built on it (top
-run 21) closes in the flow (+10.55 ps, +4.54 ps) but fails the flat check
-on one scan input (below), and has no sign-off run or hand-off. The top's
-sign-off figures below, of top run 18 B, are of the RTL before commit
-823a44b, the last pair that was handed off.
+
+The current RTL's slice is make signoff run 4's with the slew stage of
+commit 7dc958e (slice run 26 C, `runs/make_signoff_03.rst`): SIGNOFF PASS
+with `--record` (28 checks) and with `--release` (29 checks), setup
++4.86 ps, hold +1.45 ps, IR drop 0.45%, 67.78 mW. The top on it is top run
+22 (`runs/top_22_slice_pin_slew.rst`), built with the kit's transition
+limit set on the whole design (commit 44537d0), so that its repair stages
+see the slice's input pins. On that pair every flat check, scan shift and
+hand-off read-back passes, and the top's sign-off (`--record`) gives
+SIGNOFF OPEN with 28 checks passed (setup +26.59 ps, hold +3.09 ps, IR drop
+2.10%, 282.4 mW): the only open item is the die-area goal, which stands in
+`signoff/pending`, so the top cannot reach SIGNOFF PASS in this outline.
 
 The Makefile builds the two-row outline
 of the specification (floorplan section): a slice of 124.4 x 108.0 um
@@ -39,21 +43,6 @@ its goal of at most 70,000 um2, which stays open in `signoff/pending`: the
 slice of the outline that meets it (one row of four facing register-file
 pairs, 98.3 um tall) did not route (slice runs 21 and 22).
 
-- Slice, RTL before 823a44b: a release run (`signoff run --release`) passed on slice run 22
-  O (SIGNOFF PASS, 29 checks: setup +11.11 ps, hold +6.67 ps, IR drop
-  0.42%, record within 2%), the same build as make signoff run 1's slice
-  with the one short that its detailed route leaves at a register-file pin
-  routed again in a session of its own, as the route stage now does
-  (`runs/make_signoff_01.rst`).
-- Top, RTL before 823a44b: built by make signoff run 1 (top run 18: placed, given its tree
-  and routed with 0 violations on the slice's clock-tree abstract) and
-  repaired by make on slice run 22 O's routed views (top run 18 B: setup
-  +19.38 ps, hold +5.40 ps); on that pair every project check passes
-  (func SS setup +11.11 ps, FF hold +5.40 ps, insertion 435.5 ps, skew
-  51.7 ps, all ports within budget). A whole `signoff --record` run on it
-  gave SIGNOFF FAIL with 27 checks passed: `lvs` failed only on the
-  now-removed pending row of its `wells` item (which passed), and `goals`
-  stays open on the die area. Not signed off.
 - `make signoff` ran once from a fresh clone (make signoff run 1, commit
   d775d9b): both levels built to GDS and views in 3 h 35 min, the flat
   timing, budget and clock-tree checks passed, scan shift and the four-state runs passed, but both
@@ -68,8 +57,8 @@ Open items with their figures and what was tried stand in
 ## Targets
 
 The latest figure of each target of the specification, with the run that
-made it (records and run table in `runs/`). Release runs: the slice's only
-(slice run 22 O, on the RTL before commit 823a44b, SIGNOFF PASS).
+made it (records and run table in `runs/`). Release runs: the slice's
+(slice run 26 C, SIGNOFF PASS); the top has none, since its die goal is open.
 Timing through the register files rests on their typical-only model.
 
 | Target | Specification | Latest figure | Run |
@@ -86,22 +75,22 @@ Timing through the register files rests on their typical-only model.
 | Slice cells | about 24,000 (estimate) | 40,366 routed, `PARK_DEPTH` = 32 | slice run 26 C |
 | Spine cells | about 15,000 (estimate) | 15,983 placed | top run 5 |
 | Slice setup, hold | not negative | +4.86 ps, +1.45 ps (sign-off) | slice run 26 C |
-| Top setup, hold | not negative | +14.78 ps, +5.40 ps (sign-off); +19.38, +5.40 ps (flow) | top run 18 B (make signoff run 1's top) |
-| Flat timing, both levels | not negative | -94.86 ps setup (SS, one scan input, missed), +1.45 ps hold (FF) | `make checks`, top run 21 with slice run 26 C |
-| Slice budgets, four contexts | within budget | 1,155 of 1,156 ports (`u_slice3/scan_in[6]` 663.6 ps of 600 ps, missed) | `make checks`, top run 21 with slice run 26 C |
-| Insertion delay, skew | at most 600 ps, 100 ps | 427.7 ps, 51.7 ps | `make checks`, top run 21 with slice run 26 C |
-| SLVT share | at most 32% | 7.6% slice, 6.8% block | `make checks`, make signoff run 1 |
-| Scan chains, shift | at most 500 flops; every chain shifts | 412 / 489; 12 + 56 chains pass | `make scan-shift`, make signoff run 1 |
-| Starting utilization | 54% | 53.91% | `make checks`, make signoff run 1 |
+| Top setup, hold | not negative | +26.59 ps, +3.09 ps (sign-off); +29.47 ps, +3.09 ps (flow) | top run 22 |
+| Flat timing, both levels | not negative | +4.86 ps setup (SS), +1.45 ps hold (FF) | `make checks`, top run 22 with slice run 26 C |
+| Slice budgets, four contexts | within budget | 1,156 of 1,156 ports; tightest hold margin 13.1 ps (SS), 14.3 ps (FF) | `make checks`, top run 22 with slice run 26 C |
+| Insertion delay, skew | at most 600 ps, 100 ps | 431.3 ps, 46.6 ps | `make checks`, top run 22 with slice run 26 C |
+| SLVT share | at most 32% | 9.3% slice, 8.3% block | `make checks`, top run 22 with slice run 26 C |
+| Scan chains, shift | at most 500 flops; every chain shifts | 420 / 489; 12 + 56 chains pass | `make scan-shift`, top run 22 with slice run 26 C |
+| Starting utilization | 54% | 53.94% | `make checks`, top run 22 with slice run 26 C |
 | Channel between slices | at most 10 um | 6.50 um | top runs 17, 11 |
 | Die aspect | about 1.4:1 | 1.37:1 | top runs 17, 11 |
 | Die area | at most 70,000 um2 (goal) | 78,925 um2 (open); 69,176 um2 with one-row slices, which did not route | top runs 17, 14 |
 | Slice outline area | at most 14,000 um2 (goal) | 13,437 um2 | slice run 26 C |
-| Top wires in slice outlines, M1 to M5 | none | 0 | `make checks` (`scripts/check_slice_margins.py`), make signoff run 1 |
+| Top wires in slice outlines, M1 to M5 | none | 0 | `make checks` (`scripts/check_slice_margins.py`), top run 22 with slice run 26 C |
 | Write latency | at most 10 cycles | 6 cycles | `make check-latency` |
-| Static IR drop | 0.5% slice, 2.5% top | 0.45%, 2.13% | sign-off, slice run 26 C, top run 18 B |
-| Router violations, DRC | none | 0, 0 | slice run 26 C (sign-off); top run 18 B (sign-off) |
-| Sign-off | SIGNOFF PASS | slice PASS on the current RTL (run 26 C, 28 checks, `--record`); top FAIL: 27 passed, `lvs` on a stale pending row (removed since), `goals` open (die area) | `signoff run`, 2026-12-28; top run 18 B `--record` |
+| Static IR drop | 0.5% slice, 2.5% top | 0.45%, 2.10% | sign-off, slice run 26 C, top run 22 |
+| Router violations, DRC | none | 0, 0 | slice run 26 C (sign-off); top run 22 (sign-off) |
+| Sign-off | SIGNOFF PASS | slice PASS (run 26 C: 28 checks `--record`, 29 checks `--release`); top OPEN: 28 passed, `goals` open on the die area (pending) | `signoff run`, 2026-12-28 and 2026-12-29; top run 22 `--record` |
 | `make signoff` | at most 5 h, one piece | builds 3 h 35 min, sign-off steps not run (about 6 h with them) | make signoff run 1, d775d9b |
 
 The slice is above its cell estimate with its sizing parameter at the bottom
@@ -118,18 +107,17 @@ of its range (`PARK_DEPTH` = 32); no function was cut or padded to move it.
   the pipeline, and sees a late append only through a return at the next
   edge, which a queued append parks whole; an append queued one cycle with
   a later return is not seen.
-- The slice of the current RTL has no release run (`signoff run
-  --release`). The top of this RTL (top run 21) has no sign-off run or
-  hand-off, and its flat check fails at SS by -95.60 ps on one scan input: the top's
-  repair stages do not see slew at slice input pins (38 over 320 ps, up to
-  1,142 ps), because the slice's timing view gives them no limit.
-- The top is not signed off in the committed flow (above), and the die
-  area goal is missed (78,925 um2 against 70,000 um2).
-- `make signoff` has not yet run in one piece with its sign-off steps; by
-  make signoff run 1's times it would take about six hours, over the
-  5-hour target. The route stage's repair loop as committed ran on that
-  run's routed database, not yet inside a whole route stage.
-- `runs/signoff.csv` holds slice run 26 C's figures and top run 18 B's
+- The top is not signed off: its sign-off is open on the die-area goal
+  alone (78,925 um2 against at most 70,000 um2), so no release run of the
+  top was made and no release is declared.
+- The signed pair was not built in one piece: make signoff run 4 built
+  both levels (commit 1a612b5), its slice was finished by the slew stage
+  (slice run 26 C), and its top was built again by make from the
+  floorplan on after commit 44537d0 (top run 22), with its stream-out made
+  by a separate `make kewanee_rop-gds`. `make signoff` has not yet run in
+  one piece with its sign-off steps; by make signoff run 1's times it
+  would take about six hours, over the 5-hour target.
+- `runs/signoff.csv` holds slice run 26 C's figures and top run 22's
   (`--record`).
 - No test reaches the surviving mutants, and by reading of the RTL none
   of them changes a port under legal traffic (no proof was run). At the

@@ -57,7 +57,9 @@ Manifest              ``manifest.txt``                      every file with its 
 ====================  ====================================  ==================================================
 
 The fast SPEF is a copy of the slow one, because the kit has one set of
-extraction rules. Each SDC is written out with its port budgets tied to the
+extraction rules. The slice's Liberty views give its input pins no
+transition limit; a design that instantiates them must set the kit's
+320 ps on itself, as the top's SDC does. Each SDC is written out with its port budgets tied to the
 reference register that the level's final stage picks, so that it reads
 without the ``at_mean_arrival`` procedure of the source constraints. The slice
 budgets themselves are those of the Kewanee-ROP specification, section 10.

@@ -115,3 +115,12 @@ Cells, all levels          147,167
 ``make handoff handoff-bad`` on the pair: every read-back passed (views,
 timing of both levels, GDS of both levels, pin order, results, manifest of
 28 files), and every hand-off check failed on its broken input.
+
+7. Sources
+----------
+
+In the same build, checked out at commit 6fb3b79, ``make -n`` found every
+stage of both levels up to date (``rop_slice-gds``, ``rop_slice-views``,
+``kewanee_rop-gds``, ``kewanee_rop-views``) by the content stamps of their
+sources, so the signed pair is what the committed flow builds from its
+inputs; it was not rebuilt from an empty build folder.

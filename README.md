@@ -154,8 +154,8 @@ is the test command and what `.ci/run` calls: the bench at both levels,
 coverage and mutants through `signoff run --only`, the clock-enable assertion
 and its broken copy, the slice through placement with `signoff run --early`
 on it and on the synthesized top, and the floorplan check with its two broken
-inputs. From a fresh clone with an empty HOME it passed in 30 minutes
-at commit 15dc680, beside runs of about ten threads.
+inputs. From a fresh clone with an empty HOME it passed in 21 minutes
+at commit 5b748d3, beside a sign-off run of six jobs.
 
 `make signoff` rebuilds both levels to GDS and their views, runs `signoff`
 on each, the project's checks, scan shift, the four-state runs and the

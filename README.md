@@ -155,7 +155,7 @@ coverage and mutants through `signoff run --only`, the clock-enable assertion
 and its broken copy, the slice through placement with `signoff run --early`
 on it and on the synthesized top, and the floorplan check with its two broken
 inputs. From a fresh clone with an empty HOME it passed in 21 minutes
-at commit 5b748d3, beside a sign-off run of six jobs.
+at commit 5b748d3.
 
 `make signoff` rebuilds both levels to GDS and their views, runs `signoff`
 on each, the project's checks, scan shift, the four-state runs and the
